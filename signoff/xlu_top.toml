@@ -1,0 +1,45 @@
+# ============================================================================
+# xlu_top.toml
+# Sign-off configuration of the unit's top level
+# ============================================================================
+
+include = "signoff/xlu_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/xlu_top/1_synth.v"
+odb   = "build/xlu_top/6_final.odb"
+gds   = "build/xlu_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xlu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xlu_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened lane tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "xlu_tile"
+lef  = "build/xlu_tile/views/xlu_tile.lef"
+gds  = "build/xlu_tile/6_final.gds"
+lib  = { slow = "build/xlu_tile/views/xlu_tile_SS.lib", typical = "build/xlu_tile/views/xlu_tile_TT.lib", fast = "build/xlu_tile/views/xlu_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow's own odb scripts after synthesis"
