@@ -295,7 +295,9 @@ its cycle:
 The operation at the head is decoded when it was in the queue at the start of
 the previous cycle and at most one operation ahead of it left the queue in
 that cycle. An operation sent two or more cycles before its beat is
-therefore always decoded. Beats are ignored, with no status, while
+therefore decoded, except the next one after a beat whose step 1 removed
+operations, which is discarded as undecoded if its beat follows at once. Operations leave the queue in tag order as
+long as the scheduler keeps its tags consecutive. Beats are ignored, with no status, while
 ``CTRL.ENABLE`` is 0 in the core or the core is in reset.
 
 5.4 Results due in one cycle
@@ -380,20 +382,20 @@ domain. Its effects are given in Table 7.1.
 
 .. table:: Table 7.1 Effect of each reset alone
 
-   =========  ==================================================================
-   Reset      Effect
-   =========  ==================================================================
-   ``rst_n``  Empties the queue, drops every operation in flight (no result or
-              value appears for it), clears ``STATUS`` in the core, returns the
-              core's ``CTRL`` copy to its reset value and forgets the last beat
-              tag. The APB registers keep their values, and an open transfer is
-              abandoned. After both resets have ended, ``CTRL`` is sent again.
+   ===========  ================================================================
+   Reset        Effect
+   ===========  ================================================================
+   ``rst_n``    Empties the queue, drops every operation in flight (no result or
+                value appears for it), clears ``STATUS`` in the core, returns the
+                core's ``CTRL`` copy to its reset value and forgets the last beat
+                tag. The APB registers keep their values, and an open transfer is
+                abandoned. After both resets have ended, ``CTRL`` is sent again.
    ``presetn``  Returns ``CTRL`` to its reset value and abandons an open
-              transfer and its pending clears. The core keeps running with its
-              copy of ``CTRL`` and its status bits. After both resets have
-              ended, ``CTRL`` is sent again, so the core's copy ends equal to the
-              APB register.
-   =========  ==================================================================
+                transfer and its pending clears. The core keeps running with its
+                copy of ``CTRL`` and its status bits. After both resets have
+                ended, ``CTRL`` is sent again, so the core's copy ends equal to
+                the APB register.
+   ===========  ================================================================
 
 Register-file contents survive either reset.
 
