@@ -3,12 +3,204 @@
 .. Design specification of Tamarack-XLU
 .. ============================================================================
 
-================================
+=================================
 Tamarack-XLU design specification
-================================
+=================================
 
-(Sections on function, sizes, floorplan, clocking and power follow in the
-full document. The sections below fix the internal interfaces.)
+1 Design
+========
+
+Tamarack-XLU is the cross-lane permute and reduction unit of a GPU compute
+unit. It accepts one wave of 64 lanes of 32 bits in every cycle of the core
+clock ``clk`` (1,125 MHz, 889 ps). The wave is either permuted by a 12-level
+network or combined by a Brent-Kung scan tree, and the result wave goes to the
+writeback arbiter. A reduction returns a 32-bit value to the scalar unit
+instead.
+
+The unit is built in ASAP7 as two levels. The lane tile ``xlu_tile`` holds
+four lanes and is hardened once and placed sixteen times in a 4 by 4 array.
+The top ``xlu_top`` holds the operation queue and decoder, the reduction
+return, the APB configuration registers and the resets, and it owns every wire
+between tiles. The unit contains about 395,000 cells on an outline of about
+398 by 380 um (section 10).
+
+Ports, operation codes, registers, errors and resets at the boundary are
+defined in the Tamarack-XLU interface specification. This document gives the
+structure behind them.
+
+2 Function
+==========
+
+2.1 Operation families
+----------------------
+
+The operation families are listed in Table 2.1 with the unit that serves each.
+Their codes and the result of every lane are given in the interface
+specification, section 3.1.
+
+.. table:: Table 2.1 Operation families
+
+   ==================================  ============  =====================  ==========
+   Family                              op_code[5:3]  Unit                   Result on
+   ==================================  ============  =====================  ==========
+   XOR shuffle, shift up, shift down,  0             network                ``res_``
+   rotate, broadcast, quad permute
+   inclusive scan                      1             scan tree              ``res_``
+   exclusive scan                      2             scan tree              ``res_``
+   reduction                           3             scan tree and top      ``red_``
+   ==================================  ============  =====================  ==========
+
+Lanes that a shift brings in from outside the wave take the fill value 0.
+When ``op_init`` is 1, a scan combines lane *i* of the merge entry into result
+lane *i* and a reduction combines ``op_scalar`` into its total. Otherwise both
+start from the combiner's identity (interface specification, section 3.4).
+Inactive lanes contribute the identity, and result lanes with a mask bit of 0
+take the merge entry's lane.
+
+2.2 Combiners
+-------------
+
+The seven combiners and their identities are given in Table 3.2 of the
+interface specification. Every combiner instance contains one 32-bit adder
+and one 32-bit comparator. The comparator works on an order-preserving key, so
+one circuit serves all six minimum and maximum functions. The key inverts bit
+31 for signed integers, keeps the value for unsigned integers, and for FP32
+inverts every bit of a negative value and bit 31 of a positive one. This puts
+-0 below +0 and orders infinities and denormals as numbers. A NaN on either
+FP32 input forces the result to 0x7FC00000.
+
+2.3 Register file
+-----------------
+
+Each lane holds ``ENTRIES`` entries of 32 bits (8 in this release, 4 to 12
+allowed) in standard-cell flops, with write ports W0 and W1 and read ports A,
+B and C. Their entries and cycles are given in Table 4.1 of the interface
+specification. Every entry of every lane has its own clock gate
+(``xlu_clock_gate``), enabled by its write decode and by ``test_mode``. W0
+has priority over W1 in the write mux, and each read mux bypasses the write
+data of its own cycle. There is no interlock, so the scheduler keeps the
+ordering windows of the interface specification, section 4.2.
+
+``ENTRIES`` is the sizing parameter of the tile (section 10.2). Throughput
+and latency do not depend on it.
+
+3 Tile organisation
+===================
+
+A tile holds four lanes (section 5.1). Along the data flow it contains the
+following blocks:
+
+* a capture register for the beat lanes and every ``ctl_`` input (cycle 0)
+* the register file of its four lanes
+* its slice of the network, with levels 1, 2, 11 and 12 inside the tile and
+  seven exchange ports
+* its slice of the scan tree, with 13 tree combiners and 4 initial-value
+  combiners (17 in all), the exclusive select and the merge
+* the result register, which drives ``res_data`` and ``res_mask``, and the
+  write back through W1
+* the pipeline registers of the control bits, which every stage carries with
+  its data
+
+Every tile carries the union of what the sixteen positions need. Its
+position comes from ``tile_index``, which the top ties, and selects which tree
+inputs a combiner uses. Every pipeline register bank is clock-gated by its
+stage valid. Only control state is reset, and the reset is synchronous. The
+tile ports are given in section 5.1.
+
+4 Network and scan tree
+=======================
+
+4.1 Network
+-----------
+
+The network is a butterfly (levels 1 to 6, lane strides 1 to 32) followed
+by an inverse butterfly (levels 7 to 12, strides 32 to 1). The level rule and
+the select rules of each family are given in section 5.2. Strides 1 and 2
+stay inside a tile. A stride of 4, 8, 16 or 32 lanes is an exchange of 128
+bits each way with tile t xor 1, 2, 4 or 8. Levels 6 and 7 share stride 32
+and use one exchange, in which each tile evaluates both levels from its own
+lanes, its partner's lanes and its partner's level 6 selects
+(``ctl_partner_select``). The network therefore has seven exchanges, one per
+cycle from cycle 1 to cycle 7.
+
+The crossings are given in Table 4.1. The frame edge is the edge of the
+unmirrored tile (section 10.3). A route that faces its partner crosses one
+channel, and a two-pitch route runs over the neighbouring tile on M6
+(horizontal) or M7 (vertical).
+
+.. table:: Table 4.1 Network crossings
+
+   ======  ======  =========  =============  ==========  =====  ======================
+   Level   Stride  Partner    Port           Frame edge  Cycle  Route
+   ======  ======  =========  =============  ==========  =====  ======================
+   1       1       none                                  1      inside the tile
+   2       2       none                                  1      inside the tile
+   3       4       t xor 1    ``net3``       east        1      facing, one channel
+   4       8       t xor 2    ``net4``       west        2      two pitches on M6
+   5       16      t xor 4    ``net5``       south       3      facing, one channel
+   6, 7    32      t xor 8    ``net6``       north       4      two pitches on M7
+   8       16      t xor 4    ``net8``       south       5      facing, one channel
+   9       8       t xor 2    ``net9``       west        6      two pitches on M6
+   10      4       t xor 1    ``net10``      east        7      facing, one channel
+   11      2       none                                  7      inside the tile
+   12      1       none                                  7      inside the tile
+   ======  ======  =========  =============  ==========  =====  ======================
+
+Half of the network routes all 64 rotations (levels 7 to 12) and all 64 XOR
+shuffles (levels 1 to 6) by pass and swap alone. With broadcast, the local
+levels 1, 2 and 12 reach all 256 quad patterns. The reference model must check
+every rotation, shuffle, broadcast and quad pattern against the select rules
+of section 5.2.
+
+4.2 Scan tree
+-------------
+
+The scan tree has eleven combine levels. The up-sweep (scan levels 1 to 6,
+strides 1 to 32) combines lane *i* - *s* into lane *i* for every lane with
+(*i* + 1) mod 2\ *s* = 0 and ends with the total in lane 63 of tile 15. The
+down-sweep (scan levels 7 to 11, strides 16, 8, 4, 2 and 1) combines lane
+*i* - *s* into lane *i* for every lane with (*i* + 1) mod 2\ *s* = *s* and
+*i* + 1 >= 3\ *s*. Every cross-tile hop carries lane 3 of its source tile,
+so each hop is 32 bits wide and runs in one direction.
+
+The crossings are given in Table 4.2. The top wires each hop only in the
+direction that a position uses and ties every other tree input to zero.
+
+.. table:: Table 4.2 Scan tree crossings
+
+   =====  ==========  =====================================  =================  ==========  ======  =====================
+   Level  Stride      Source tile to receiving tile          Port               Frame edge  Cycle   Route
+   =====  ==========  =====================================  =================  ==========  ======  =====================
+   1      up 1        inside                                                                1       inside the tile
+   2      up 2        inside                                                                2       inside the tile
+   3      up 4        t - 1 to every odd t                   ``tree_up4``       east        3       facing, one channel
+   4      up 8        1, 5, 9, 13 to 3, 7, 11, 15            ``tree_up8``       west        4       two pitches on M6
+   5      up 16       3 to 7, 11 to 15                       ``tree_up16``      south       5       facing, one channel
+   6      up 32       7 to 15                                ``tree_up32``      north       6       two pitches on M7
+   7      down 16     7 to 11                                ``tree_down16``    north       7       facing, one channel
+   8      down 8      3 to 5, 7 to 9, 11 to 13               ``tree_down8``     west        8, 9    two pitches and a row
+   9      down 4      t - 1 to every even t from 2           ``tree_down4``     west        10, 11  see below
+   10     down 2      lane 4t - 1 (see below)                ``tree_pair``      east        12      facing, one channel
+   11     down 1      lane 4t - 1 (see below)                                               13      inside the tile
+   =====  ==========  =====================================  =================  ==========  ======  =====================
+
+Two crossings are too long for a combine in the same cycle, so each gets a
+wire stage of its own. Level 8 runs from column 3 to column 1 one row down,
+about two pitches and a row. Level 9 from tiles 1, 5, 9 and 13 to their
+neighbours 2, 6, 10 and 14 faces across the middle channel, but from tiles 3,
+7 and 11 to tiles 4, 8 and 12 it runs from the far end of one row to the
+start of the next, about 470 um. Each wire stage registers the 32 bits beside
+the receiving tile's pins, and the combine follows in the next cycle.
+
+Levels 10 and 11 and the exclusive select need lane 4t - 1 again, and no
+further long crossing is made for it. An even tile keeps the value that it
+captured in the level 9 wire stage, which is final by then because (4t - 1)
++ 1 is a multiple of 8. An odd tile takes lane 3 of its stride-4 partner t -
+1 through ``tree_pair`` after level 9. Tile 0 has no lane -1 and uses the
+identity.
+
+A reduction uses the up-sweep only. Tile 15 drives its total on
+``red_total``, and the top adds the initial value (section 7.5).
 
 5 Lane tile
 ===========
@@ -23,51 +215,51 @@ Tile t holds lanes 4t to 4t+3. Local lane j of tile t is lane 4t+j. Every
 
 .. table:: Table 5.1 Ports of xlu_tile
 
-   ========================  ====  =====  ===========================================================
-   Port                      Dir   Width  Function
-   ========================  ====  =====  ===========================================================
-   ``clk``                   in    1      core clock
-   ``reset``                 in    1      synchronous reset, active high, from the top's reset register
-   ``scan_en``               in    1      scan shift enable
-   ``test_mode``             in    1      clock-gate test enable
-   ``scan_in``               in    4      scan chain inputs (stitched after synthesis)
-   ``scan_out``              out   4      scan chain outputs (tied low in RTL)
-   ``tile_index``            in    4      position t, tied by the top
-   ``opnd_data``             in    128    beat lanes 4t to 4t+3, cycle 0
-   ``ctl_valid``             in    1      cycle 0: execute the beat
-   ``ctl_kind``              in    2      0 permute, 1 scan, 2 reduction
-   ``ctl_exclusive``         in    1      exclusive scan
-   ``ctl_init``              in    1      combine merge lanes as initial values (scan)
-   ``ctl_combiner``          in    3      Table 3.2 of the interface specification
-   ``ctl_load_en``           in    1      W0 write of the beat
-   ``ctl_load_entry``        in    4      W0 entry
-   ``ctl_source``            in    4      read A and B entry
-   ``ctl_merge``             in    4      read C entry
-   ``ctl_save_en``           in    1      W1 write of the result
-   ``ctl_save_entry``        in    4      W1 entry
-   ``ctl_select``            in    48     bit 4(l-1)+j: level l select of local lane j
-   ``ctl_partner_select``    in    4      level 6 selects of the stride-32 partner's lanes
-   ``ctl_fill``              in    4      permute: local lane j takes 0
-   ``ctl_mask``              in    4      execution mask of the four lanes
-   ``net3_out`` / ``_in``    out/in 128   level 3 exchange, partner t xor 1
-   ``net4_out`` / ``_in``    out/in 128   level 4 exchange, partner t xor 2
-   ``net5_out`` / ``_in``    out/in 128   level 5 exchange, partner t xor 4
-   ``net6_out`` / ``_in``    out/in 128   levels 6 and 7 exchange, partner t xor 8
-   ``net8_out`` / ``_in``    out/in 128   level 8 exchange, partner t xor 4
-   ``net9_out`` / ``_in``    out/in 128   level 9 exchange, partner t xor 2
-   ``net10_out`` / ``_in``   out/in 128   level 10 exchange, partner t xor 1
-   ``tree_up4_out`` / ``_in``    out/in 32  up-sweep stride 4, partner t xor 1
-   ``tree_up8_out`` / ``_in``    out/in 32  up-sweep stride 8, partner t xor 2
-   ``tree_up16_out`` / ``_in``   out/in 32  up-sweep stride 16, partner t xor 4
-   ``tree_up32_out`` / ``_in``   out/in 32  up-sweep stride 32, partner t xor 8
-   ``tree_down16_out`` / ``_in`` out/in 32  down-sweep stride 16, in from tile t-4
-   ``tree_down8_out`` / ``_in``  out/in 32  down-sweep stride 8, in from tile t-2
-   ``tree_down4_out`` / ``_in``  out/in 32  down-sweep stride 4, in from tile t-1
-   ``tree_pair_out`` / ``_in``   out/in 32  lane 3 after level 9, partner t xor 1
-   ``res_data``              out   128    result lanes, driven from the result register
-   ``res_mask``              out   4      mask of the delivered result
-   ``red_total``             out   32     up-sweep total of lane 3 (used from tile 15)
-   ========================  ====  =====  ===========================================================
+   =============================  ======  =====  =============================================================
+   Port                           Dir     Width  Function
+   =============================  ======  =====  =============================================================
+   ``clk``                        in      1      core clock
+   ``reset``                      in      1      synchronous reset, active high, from the top's reset register
+   ``scan_en``                    in      1      scan shift enable
+   ``test_mode``                  in      1      clock-gate test enable
+   ``scan_in``                    in      4      scan chain inputs (stitched after synthesis)
+   ``scan_out``                   out     4      scan chain outputs (tied low in RTL)
+   ``tile_index``                 in      4      position t, tied by the top
+   ``opnd_data``                  in      128    beat lanes 4t to 4t+3, cycle 0
+   ``ctl_valid``                  in      1      cycle 0: execute the beat
+   ``ctl_kind``                   in      2      0 permute, 1 scan, 2 reduction
+   ``ctl_exclusive``              in      1      exclusive scan
+   ``ctl_init``                   in      1      combine merge lanes as initial values (scan)
+   ``ctl_combiner``               in      3      Table 3.2 of the interface specification
+   ``ctl_load_en``                in      1      W0 write of the beat
+   ``ctl_load_entry``             in      4      W0 entry
+   ``ctl_source``                 in      4      read A and B entry
+   ``ctl_merge``                  in      4      read C entry
+   ``ctl_save_en``                in      1      W1 write of the result
+   ``ctl_save_entry``             in      4      W1 entry
+   ``ctl_select``                 in      48     bit 4(l-1)+j: level l select of local lane j
+   ``ctl_partner_select``         in      4      level 6 selects of the stride-32 partner's lanes
+   ``ctl_fill``                   in      4      permute: local lane j takes 0
+   ``ctl_mask``                   in      4      execution mask of the four lanes
+   ``net3_out`` / ``_in``         out/in  128    level 3 exchange, partner t xor 1
+   ``net4_out`` / ``_in``         out/in  128    level 4 exchange, partner t xor 2
+   ``net5_out`` / ``_in``         out/in  128    level 5 exchange, partner t xor 4
+   ``net6_out`` / ``_in``         out/in  128    levels 6 and 7 exchange, partner t xor 8
+   ``net8_out`` / ``_in``         out/in  128    level 8 exchange, partner t xor 4
+   ``net9_out`` / ``_in``         out/in  128    level 9 exchange, partner t xor 2
+   ``net10_out`` / ``_in``        out/in  128    level 10 exchange, partner t xor 1
+   ``tree_up4_out`` / ``_in``     out/in  32     up-sweep stride 4, partner t xor 1
+   ``tree_up8_out`` / ``_in``     out/in  32     up-sweep stride 8, partner t xor 2
+   ``tree_up16_out`` / ``_in``    out/in  32     up-sweep stride 16, partner t xor 4
+   ``tree_up32_out`` / ``_in``    out/in  32     up-sweep stride 32, partner t xor 8
+   ``tree_down16_out`` / ``_in``  out/in  32     down-sweep stride 16, in from tile t-4
+   ``tree_down8_out`` / ``_in``   out/in  32     down-sweep stride 8, in from tile t-2
+   ``tree_down4_out`` / ``_in``   out/in  32     down-sweep stride 4, in from tile t-1
+   ``tree_pair_out`` / ``_in``    out/in  32     lane 3 after level 9, partner t xor 1
+   ``res_data``                   out     128    result lanes, driven from the result register
+   ``res_mask``                   out     4      mask of the delivered result
+   ``red_total``                  out     32     up-sweep total of lane 3 (used from tile 15)
+   =============================  ======  =====  =============================================================
 
 The top ties inputs that no partner drives (``tree_down*_in`` of the first
 tiles) to zero. Every ``*_out`` port is driven from a register, except
@@ -99,7 +291,7 @@ The top sets the selects as follows, with b the bit index of a level's stride.
 5.3 Pipeline
 ------------
 
-Tables 4 and 5 of the plan hold, restated here by register stage. Cycle 0
+Tables 6.1 and 6.2 hold, restated here by register stage. Cycle 0
 captures the beat and every ``ctl_`` input. Cycle 1 performs the W0 write,
 reads A and B with bypass, applies levels 1 and 2, drives level 2 on
 ``net3_out`` and registers level 3. Cycles 2 to 6 register levels 4, 5, 6 with
@@ -112,3 +304,530 @@ combine in cycle 11, down strides 2 and 1 in cycles 12 and 13, reads C in
 cycle 13, and registers the exclusive select, initial value and merge into
 the result register in cycle 14 with W1. When a permute and a scan reach the
 result register in the same cycle the scan is taken.
+6 Pipeline and latency
+======================
+
+6.1 Permute pipeline
+--------------------
+
+A stage is one cycle that ends in a register, and cycle 0 is the cycle of the
+operand beat. The permute pipeline is given in Table 6.1.
+
+.. table:: Table 6.1 Permute pipeline
+
+   =====  ===============================================================  ====================
+   Cycle  Work                                                             Register at the end
+   =====  ===============================================================  ====================
+   0      beat from ``opnd_`` and settings from the top                    capture
+   1      W0 write, read A with bypass, levels 1 and 2, exchange, level 3  level 3
+   2      exchange, level 4                                                level 4
+   3      exchange, level 5                                                level 5
+   4      exchange, levels 6 and 7                                         level 7
+   5      exchange, level 8                                                level 8
+   6      exchange, level 9, read C                                        level 9, merge lanes
+   7      exchange, levels 10 to 12, fill, mask merge, W1                  result
+   =====  ===============================================================  ====================
+
+6.2 Scan and reduction pipeline
+-------------------------------
+
+The scan and reduction pipeline is given in Table 6.2. The levels are those
+of Table 4.2.
+
+.. table:: Table 6.2 Scan and reduction pipeline
+
+   =====  ================================================================  =====================================
+   Cycle  Scan work                                                         Reduction work
+   =====  ================================================================  =====================================
+   0      capture, as for a permute                                         as for a scan
+   1      read B with bypass, identity for inactive lanes, level 1          as for a scan
+   2      level 2                                                           as for a scan
+   3      level 3                                                           as for a scan
+   4      level 4                                                           as for a scan
+   5      level 5                                                           as for a scan
+   6      level 6, total in tile 15                                         total into the ``red_total`` register
+   7      level 7                                                           total across to the top
+   8      level 8 wire stage                                                initial value combine in the top
+   9      level 8                                                           ``red_`` output register
+   10     level 9 wire stage
+   11     level 9
+   12     level 10
+   13     level 11, read C
+   14     exclusive select, initial value, mask merge, W1, result register
+   =====  ================================================================  =====================================
+
+6.3 Latency
+-----------
+
+A result is valid on its port in the cycle after its last register stage, so
+the latency equals the number of register stages from the capture register to
+the output register. The derivation is given in Table 6.3 against the bounds
+of the requirements (8 cycles for a permute, 17 for a scan or a reduction).
+
+.. table:: Table 6.3 Latency
+
+   =========  =================================================  =======  =====  =====
+   Family     Register stages                                    Latency  Bound  Spare
+   =========  =================================================  =======  =====  =====
+   permute    capture, 7 exchanges                               8        8      0
+   scan       capture, 11 levels, 2 wire stages, final merge     15       17     2
+   reduction  capture, 6 levels, crossing, combine, output       10       17     7
+   =========  =================================================  =======  =====  =====
+
+The permute has no spare cycle. Each exchange takes a cycle because the
+stride-8 and stride-32 hops span two tile pitches, and eight exchanges would
+give 9 cycles. The shared exchange of levels 6 and 7 is what brings the
+permute to 8. The scan spends two of its three spare cycles on the wire
+stages of the two long crossings.
+
+6.4 Tightest stages
+-------------------
+
+The tightest scan stages are a combine after a two-pitch crossing (cycles 4
+and 6), which takes about 650 ps of the 889 ps at SS, and cycle 14, which holds
+a full combine for the initial value with the exclusive select and the merge.
+In cycle 1 the level 2 value leaves the tile unregistered on ``net3_out``, so
+the path runs from one tile's register file through the channel into its
+partner's level 3 register. ``ctl_valid`` depends on the beat's tag, which
+arrives 315 ps after the edge, so its compare and its fanout to all sixteen
+tiles share the remaining 425 ps of the top's 740 ps in cycle 0. The permute
+stages carry 2:1 muxes and are bound by their wires. The budgets of these paths are given in section 10.6.
+
+6.5 Result register
+-------------------
+
+A permute whose beat comes 7 cycles after the beat of a scan reaches the
+result register in the same cycle as the scan, because 7 + 8 = 15. Every tile
+then takes the scan and drops the permute's result and its W1 write, and the
+top sets ``CONFLICT`` (interface specification, section 5.4). A reduction
+never uses the result register.
+
+7 Top control
+=============
+
+7.1 Operation queue
+-------------------
+
+The queue holds eight operations. An entry holds every field of ``op_``
+except ``op_valid``, which is 134 bits, so the queue takes about 1,070 flops.
+An operation is queued at the edge that samples it unless the rules of the
+interface specification, section 5.2, drop it. The late-operation filter
+compares ``op_tag`` with the tag of the last beat seen and with ``opnd_tag``
+of the same cycle. An operation with an undefined code or an entry of
+``ENTRIES`` or more is queued as a null operation. An operation that meets a
+full queue is dropped with ``OVERFLOW``. The tags make a skip count
+unnecessary, and none exists.
+
+7.2 Beat pairing
+----------------
+
+Each beat is handled against the queue as it stands at the start of its cycle
+by the three steps of the interface specification, section 5.3. Step 1 removes
+every head operation older than the beat's tag, step 2 pairs the operation of
+the same tag, and step 3 discards a beat that has none. The top then holds
+the beat's tag as the last beat seen. Only a paired operation that was at the
+head and decoded executes. The top drives ``ctl_valid`` for it in cycle 0.
+
+7.3 Decoder and select expansion
+--------------------------------
+
+In every cycle the decoder works on the head and the entry behind it, and at
+the end of the cycle it registers the compact setting of the entry that will
+be the head in the next cycle. This is cycle -1 of that operation. The
+compact setting holds the family and variant, k (from ``op_imm`` or
+``op_scalar``), the rotation r, the fill bounds, the quad pattern, the
+combiner, the entries, the mask and the scalar, about 150 bits. An operation
+sent two cycles before its beat is therefore decoded in time, unless step 1
+removed operations in the cycle before its beat (interface specification,
+section 5.3).
+
+In cycle 0 the expansion logic turns the compact setting into the 768 level
+selects (64 lanes by 12 levels), the 64 partner selects of level 6 and the 64
+fill bits by the rules of section 5.2. Each tile receives its own 86
+``ctl_`` bits and captures them with the beat. Expansion in cycle 0 keeps the
+register that the beat's tag steers in cycle -1 at about 150 bits instead of
+about 1,000.
+
+7.4 Result tracking
+-------------------
+
+A delay line of 15 stages carries each executing operation's valid, kind and
+tag. ``res_valid`` and ``res_tag`` are driven from its permute tap at stage 8
+and its scan tap at stage 15, with the scan taken on a conflict.
+``red_valid`` and ``red_tag`` come from stage 10. ``res_data`` and
+``res_mask`` come from the tiles' result registers.
+
+7.5 Reduction return
+--------------------
+
+Tile 15 registers the total on ``red_total`` at the end of cycle 6. In cycle
+7 the total crosses about 370 um to a register in the top. In cycle 8 the
+top's combiner adds ``op_scalar`` when ``op_init`` is 1 and the identity
+otherwise. The scalar travels in the delay line. Cycle 9 moves the value to
+the ``red_`` output register at the west pins, which keeps the combiner off
+the 485 ps output budget.
+
+7.6 Configuration transfer
+--------------------------
+
+The APB registers of the interface specification, section 6, live in the
+``pclk`` domain. A write to ``CTRL`` or a write of ones to ``STATUS`` opens a
+four-phase request and acknowledge transfer. The data (``CTRL`` and the bits
+to clear) is held stable while the request is high, and the request and the
+acknowledge each cross through ``xlu_sync``. The core keeps its own ``CTRL``
+copy and its ``STATUS`` bits as levels in the ``clk`` domain, and each bit is
+read in ``pclk`` through ``xlu_sync``. When both domains are out of reset after
+either reset, the ``pclk`` side sends the whole of ``CTRL`` again, so the
+core's copy ends equal to the APB register.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The clocks are given in Table 8.1. They are asynchronous to each other, and
+only ``xlu_sync`` and ``xlu_reset_sync`` cross between them. Every clock has
+an uncertainty of 27 ps for setup and 8 ps for hold in every mode, and every
+constraint set applies 5% early and late derates on cells and nets.
+
+.. table:: Table 8.1 Clocks
+
+   ========  ===========  ============  ==================================================
+   Clock     Function     Shift         Drives
+   ========  ===========  ============  ==================================================
+   ``clk``   889 ps       10 ns         every tile, the top's datapath, queue and decoder
+   ``pclk``  10 ns        10 ns         APB interface and configuration registers
+   ========  ===========  ============  ==================================================
+
+The modes are given in Table 8.2.
+
+.. table:: Table 8.2 Modes
+
+   =========  ===========  =============  ===============================================
+   Mode       ``scan_en``  ``test_mode``  Use
+   =========  ===========  =============  ===============================================
+   ``func``   0            0              operation at 1,125 MHz
+   ``shift``  1            1              scan shift at 100 MHz on both clocks
+   =========  ===========  =============  ===============================================
+
+8.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously. Four
+``xlu_reset_sync`` instances bring ``rst_n`` and ``presetn`` into both
+domains. Each clears two stages asynchronously and releases them on the
+clock, and two plain stages follow, so both the assertion and the release
+reach the synchronous-reset logic on the clock. A reset of one domain resets
+that domain's logic and, through its copy in the other domain, the other end
+of every crossing. The effects of each reset are given in the interface
+specification, section 7.1.
+
+The tiles take their reset from one register per tile in the top, fed by the
+``clk`` copy of ``rst_n``. It releases one edge later than the top's own
+logic. This is harmless because the first beat that can execute is sampled
+at E7, two cycles after the first accepted operation at E5.
+
+8.3 Reset timing
+----------------
+
+With E1 the first rising edge at least 100 ps after the reset rises, the
+clearing stages release at E1 and E2 and the plain stages at E3 and E4, so
+the logic leaves reset after E4 and accepts its first transfer at E5. On
+assertion the plain stages pass the reset at the first and second edges, and
+the logic is in reset from the third edge. ``res_valid`` and ``red_valid``
+are therefore 0 within 4 ``clk`` cycles of ``rst_n`` falling.
+
+The minimum length of 40 ns is four ``pclk`` periods. The ``pclk`` end of
+every crossing is in reset no later than three ``pclk`` edges (30 ns) after
+assertion, and the ``clk`` end stays in reset until four ``clk`` edges after
+release. With 40 ns both ends of every handshake are in reset together for at
+least one ``pclk`` edge, so no request or acknowledge from before the reset
+survives it.
+
+9 Scan
+======
+
+Every flop except the clearing stages of the reset synchronizers is a scan
+flop (SDFHx1 or larger), replaced and stitched after synthesis by the
+project's own script. ASAP7 has no scan flop with an asynchronous reset, so
+the two clearing stages of each of the four synchronizers (8 flops) stay off
+the chains. ``rst_n`` and ``presetn`` are held high in shift, so those stages
+hold 1, and the plain stages after them are on the chains. Every clock gate
+is enabled by ``test_mode``.
+
+The chains are given in Table 9.1. Each tile has four chains, and the top
+joins them into its own. The lengths are estimates from section 10.1.
+
+.. table:: Table 9.1 Scan chains
+
+   =========  ========  ======================================================  =================
+   Chain      Clock     Contents                                                Flops (estimate)
+   =========  ========  ======================================================  =================
+   0 to 15    ``clk``   the four chains of tile *c* in series, then one         about 4,410
+                        sixteenth of the top's ``clk`` flops
+   16         ``pclk``  the top's ``pclk`` flops                                about 80
+   =========  ========  ======================================================  =================
+
+A tile chain holds about 4,300 / 4 = 1,075 flops, and the top adds about
+1,720 / 16 = 108 to each ``clk`` chain. One load of the longest chain takes
+about 4,410 cycles of 10 ns, or 44 us.
+
+10 Floorplan and clocking
+=========================
+
+10.1 Sizes
+----------
+
+The sizes in this section are estimates, and the counts of the first
+synthesis are recorded in section 12. They count a scan flop as 0.36 um2 and
+any other cell as 0.09 um2. One register-file entry costs about 600 cells per
+tile (128 flops, 128 write muxes, about 350 read-mux cells and four clock
+gates), or 88.6 um2. The top's flops are its queue (about 1,070), the
+compact decode register (about 150), the delay lines and the reduction's
+registers (about 440), the configuration and status logic (about 110) and the
+reset synchronizers and tile reset registers (about 30), about 1,800 in all.
+The sizes per unit are given in Table 10.1.
+
+.. table:: Table 10.1 Estimated sizes
+
+   ==========================  ==========  ===========  =======  ===============
+   Unit                        Scan flops  Other cells  Cells    Cell area (um2)
+   ==========================  ==========  ===========  =======  ===============
+   register file, 8 entries    1,024       3,776        4,800    709
+   rest of the tile            3,276       15,924       19,200   2,612
+   ``xlu_tile``                4,300       19,700       24,000   3,321
+   ``xlu_top`` (own cells)     1,800       9,200        11,000   1,476
+   unit (16 tiles and top)     70,600      324,400      395,000  54,612
+   ==========================  ==========  ===========  =======  ===============
+
+The top also places buffers in the channels on its long wires, about 5,300 at
+one for each operand, result, control and reduction wire longer than a tile
+pitch. They come on top of its 11,000 cells and stay within the top's limit
+of 22,000 cells.
+
+10.2 Tile
+---------
+
+At 52% utilization a tile of 3,321 um2 of cells needs 6,387 um2, which gives
+a square tile of 79.9 um, taken as 80 um. Each entry per lane adds 88.6 um2
+of cells and 170 um2 of tile, so the tile side is 75.5 um at 4 entries and
+84.1 um at 12. ``ENTRIES`` is set after the first synthesis so that the tile
+comes nearest 24,000 cells.
+
+10.3 Outline
+------------
+
+The tiles form a 4 by 4 array with x = t[1:0] counting from the west and
+y = t[3:2] from the north. The channels between tiles are 12 um, the top's
+logic sits in a 30 um strip on the west edge, and 12 um margins lie on the
+other three edges. The outline is therefore 30 + 4 x 80 + 3 x 12 + 12 = 398
+um wide and 12 + 4 x 80 + 3 x 12 + 12 = 380 um high, or 151,240 um2, in which
+the cells take 36%. The strip of 11,400 um2 holds 1,476 um2 of cells (13%).
+Its width is set by the west pins, the clock root and the control wires that
+turn east into the channels, not by its cells.
+
+The tile positions are given in Table 10.2, with the lower left corner
+measured from the lower left corner of the outline. Odd columns are mirrored
+about the y axis (MY), which swaps frame east and west, and odd rows about
+the x axis (MX), which swaps frame north and south. A tile in an odd column
+and an odd row is placed R180.
+
+.. table:: Table 10.2 Tile positions
+
+   ======  ==========  ==========  ===========
+   Index   x (um)      y (um)      Mirror
+   ======  ==========  ==========  ===========
+   x = 0   30                      none
+   x = 1   122                     MY
+   x = 2   214                     none
+   x = 3   306                     MY
+   y = 0               288         none
+   y = 1               196         MX
+   y = 2               104         none
+   y = 3               12          MX
+   ======  ==========  ==========  ===========
+
+With this mirroring the stride-4 partners face each other across the
+vertical channels 0/1 and 2/3 with their frame east edges, and the stride-16
+partners across the horizontal channels 0/1 and 2/3 with their frame south
+edges. Frame west edges face across the middle vertical channel and frame
+north edges across the middle horizontal channel, which serves the level 9
+hops from column 1 to column 2 and the level 7 hop from tile 7 to tile 11.
+Stride-8 and stride-32 partners are two pitches apart.
+
+10.4 Tile pins
+--------------
+
+An 80 um edge has 1,666 M4 or M5 tracks at the 48 nm pitch, taken as 1,660.
+The tile's M5 straps cross the north and south edges at a pitch of 10.8 um,
+and each VDD and VSS pair with its spacing takes about 19 tracks, so those
+edges keep about 1,520. Mirroring puts output bit *j* of a tile opposite
+output bit *j* of its partner. Each output and input bit of one lane bit
+therefore sit on adjacent tracks with a spare track beside the pair, and the
+channel swaps the pair with a short jog. A facing pin takes 1.5 tracks, and a
+pin that does not face its partner takes two.
+
+The pins of one tile are given in Table 10.3, from the ports of Table 5.1.
+Control, reset and test pins sit on frame south, where they are reached from
+the horizontal channels 0/1 and 2/3.
+
+.. table:: Table 10.3 Tile pins per frame edge
+
+   ==========  =====  ===============================================  =====  ================
+   Frame edge  Layer  Contents                                         Pins   Tracks used
+   ==========  =====  ===============================================  =====  ================
+   east        M4     ``net3``, ``net10``, ``tree_up4``,               641    962 of 1,660
+                      ``tree_pair``, ``clk``
+   west        M4     ``net4``, ``net9``, ``tree_up8``,                704    1,408 of 1,660
+                      ``tree_down8``, ``tree_down4``
+   south       M5     ``net5``, ``net8``, ``tree_up16``, ``ctl_*``,    673    1,058 of 1,520
+                      ``reset``, ``scan_en``, ``test_mode``,
+                      ``scan_in``, ``scan_out``
+   north       M5     ``net6``, ``tree_up32``, ``tree_down16``,        680    1,360 of 1,520
+                      ``opnd_data``, ``res_data``, ``res_mask``,
+                      ``red_total``, ``tile_index``
+   ==========  =====  ===============================================  =====  ================
+
+The east edge has 640 facing pins (960 tracks) and the clock pin. The west
+pins face no partner, 704 x 2 = 1,408 tracks (85%). The south edge has 576
+facing pins (864 tracks) and 97 control and test pins at two tracks (194), 70%
+in all. The north edge counts 680 pins at two tracks, 89%. The tile has 2,698
+pins on its 320 um perimeter. If the pins do not fit, a second pin layer pair
+(M2 and M3) is used before the tile grows.
+
+10.5 Wires over the tiles
+-------------------------
+
+The tiles route M1 to M5, and the top routes M6 and M7 over them. An 80 um
+tile has 1,250 M6 or M7 tracks at the 64 nm pitch. The figures below are
+before the vias of the power grid take their share.
+
+M7 (vertical) carries the operand and result buses and the stride-32 hops.
+Operand and result pins share frame north, so in every tile column the wires
+of four operand and four result buses pass over each tile as 512 wires in
+all, whatever its row. The stride-32 exchange adds 256 wires over the two
+rows between each pair, so M7 uses 768 of 1,250 tracks (61%) over every
+tile. Column 3 also carries the 32 level 6 wires from tile 7 to tile 15 over
+rows 2 and 3, 800 tracks (64%).
+
+M6 (horizontal) carries the stride-8 exchanges, 512 wires over the two
+columns between each pair, the 32-bit tree hops of levels 4, 8 and 9, and the
+part of the control that the channels cannot hold. Each horizontal channel
+serves eight tiles, 29 shared control wires and 68 of each tile's own, 573
+wires at the strip. The channel's 187 M6 tracks take part of them, and the
+jogs of the stride-16 pairs keep its M4 tracks. The remaining 386 wires spread
+over the two rows beside the channel, 193 over each tile of column 0 and
+fewer further east. M6 therefore uses at most 512 + 32 + 193 = 737 of 1,250
+tracks (59%) over a tile.
+
+10.6 Port budgets
+-----------------
+
+A stage has 889 - 27 = 862 ps after the setup uncertainty. Every path that
+crosses the boundary of a tile is split between the driving side, the wire
+and the receiving side as given in Table 10.4. The block budgets (input 315
+ps and 400 ps, output 355 ps and 485 ps) are those of the interface
+specification, section 2.2.
+
+.. table:: Table 10.4 Budgets of paths across a tile boundary (ps)
+
+   ===========================  =====  ================  =========  ================
+   Path                         Cycle  Driving side      Wire       Receiving side
+   ===========================  =====  ================  =========  ================
+   ``opnd_`` to tile capture    0      315 (outside)     425 (top)  122 (tile)
+   top to tile ``ctl_``         0      740 (top)         included   122 (tile)
+   ``net3`` exchange            1      450 (tile)        110        302 (tile)
+   other network exchanges      2-7    122 (tile)        438        302 (tile)
+   tree hop with combine        3-7    122 (tile)        240        500 (tile)
+   tree hop into a wire stage   8, 10  122 (tile)        618        122 (tile)
+   ``red_total`` to the top     7      122 (tile)        618        122 (top)
+   tile result to ``res_``      7, 14  122 (tile)        385 (top)  355 (outside)
+   ``op_`` into the queue              400 (outside)     included   462 (top)
+   ``red_`` register to port    9      377 (top)         included   485 (outside)
+   ===========================  =====  ================  =========  ================
+
+The tile hop of level 10 (``tree_pair``) is a tree hop with combine in
+cycle 12. The receiving side includes the setup time, and the driving side
+includes the clock to output delay. The tile constraints that follow from
+Table 10.4 are given in Table 10.5.
+
+.. table:: Table 10.5 Tile port constraints (ps)
+
+   ==============================================================  ============  =============
+   Ports                                                           Input delay   Output delay
+   ==============================================================  ============  =============
+   ``opnd_data``, ``ctl_*``, ``reset``, ``tile_index``             740
+   ``net3_in`` to ``net10_in``                                     560
+   ``tree_up*_in``, ``tree_down16_in``, ``tree_pair_in``           362
+   ``tree_down8_in``, ``tree_down4_in``                            740
+   ``net3_out``                                                                  412
+   other ``net*_out``, ``tree_*_out``, ``res_*``, ``red_total``                  740
+   ==============================================================  ============  =============
+
+The budgets count from the mean clock arrival at the registers. The flat
+timing across the hierarchy checks every path with its real clock arrivals.
+
+10.7 Clock tree
+---------------
+
+The top's clock tree is an H-tree from the ``clk`` pin at the middle of the
+west edge (y = 190 um). Each tile's clock pin sits at the middle of its frame
+east edge, so tiles 0 and 1 of a row share a leaf in channel 0/1 and tiles 2
+and 3 a leaf in channel 2/3. The trunk runs 208 um east to the centre
+between the leaf columns, 92 um north or south to the centre of a row pair,
+92 um east or west to a leaf column and 46 um to the row centre, 438 um in
+all on M6 and M7 to every leaf.
+
+The insertion budget at SS is 270 ps in the top tree and 220 ps in a tile,
+490 ps against the limit of 590 ps, which leaves 100 ps. With the 5% late
+derate the sum is 515 ps and 75 ps remain. The tile figure holds because
+every entry gate is an ICGx3 sized for its 32 flops, as an ICGx1 alone takes
+about 130 ps with a 250 ps slew there. The top's own flops sit near the clock
+root and are delayed to the tiles' 490 ps. The skew limit of 100 ps across
+all sixteen tiles and the top is shared as 50 ps inside a tile and 50 ps for
+the top tree's leaves and the top's own flops, and the tree's symmetry and
+identical tiles hold it. The ``pclk`` tree is local to the strip and meets
+the same insertion limit.
+
+11 Power
+========
+
+Tiles have their supply on M1 and M2 rails and M5 straps at a 10.8 um pitch,
+and the straps are their power pins. The top carries its supply on M8 and M9
+with stacked vias down to the tiles' M5 straps and to the rails of the strip
+and channels. The unit is fed over its M9 power pins.
+
+The static IR drop limit of 3% per rail at full load is shared as 0.75% in a
+tile and 2.25% in the top, or 5.25 mV and 15.75 mV at the nominal 0.70 V. The
+drops add because a tile's current passes through the top's grid. The top
+takes three times the tile's share because its grid carries the current of
+all sixteen tiles and the strip from the M9 pins through M8 and the via
+stacks, while a tile's current runs at most 5.4 um along its rails to a
+strap. The activity for the IR and
+power analysis comes from the testbench's sustained workload run.
+
+Every register-file entry is gated by its own write decode, and every
+pipeline register bank by its stage valid, so an idle unit clocks only its
+queue and control flops. SLVT cells are limited to 32% of the cells, and LVT
+and RVT cells are unrestricted.
+
+12 Measured sizes
+=================
+
+This section holds the counts of the first synthesis. The estimates of
+section 10.1 are given in Table 12.1 beside the measured values.
+
+.. table:: Table 12.1 Estimated and measured sizes
+
+   ========================================  ==============  ==================
+   Unit                                      Estimate        Measured
+   ========================================  ==============  ==================
+   register-file entry, cells per tile       600             not yet measured
+   ``xlu_tile``, cells                       24,000          not yet measured
+   ``xlu_tile``, cell area                   3,321 um2       not yet measured
+   ``xlu_tile``, side at 52% utilization     80 um           not yet measured
+   ``xlu_top``, own cells                    11,000          not yet measured
+   unit, cells                               395,000         not yet measured
+   ``ENTRIES``                               8               not yet measured
+   ========================================  ==============  ==================

@@ -1,0 +1,213 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the Tamarack-XLU plan
+.. ============================================================================
+
+==========================
+Tamarack-XLU design review
+==========================
+
+1 Result
+========
+
+The plan of Tamarack-XLU was reviewed against its requirements by reviewers
+who had no part in it. They worked concrete cases through the plan and
+recomputed its budgets, and each fault below comes with the case that fails.
+The plan was fixed for every finding, and no requirement was eased. Findings
+DR-17 to DR-19 were found while the plan was written out as the design
+specification. The findings are given in Table 1.1 with the bench run or flow
+run that covers each.
+
+.. list-table:: Table 1.1 Review findings
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - An operation sent one cycle ahead of its beat is still undecoded when
+       the beat arrives. The beat is dropped while the operation stays
+       queued, so every later beat runs with the operation of the wave before
+       it until reset. An operation sent before the core accepts transfers
+       after a reset does the same.
+     - high
+     - Every error removes exactly one operation together with its own beat.
+       The first accepting edge after a reset is specified (E5).
+     - bench runs errors and reset_core
+   * - DR-2
+     - Status crossed as a toggle. Two overflows in consecutive ``clk``
+       cycles return the toggle within 0.9 ns, and a 10 ns ``pclk`` misses
+       the change about 91% of the time, so the sticky bit never sets.
+     - high
+     - Status bits are levels in the ``clk`` domain, read through a two-stage
+       synchronizer and cleared through the request and acknowledge
+       transfer.
+     - bench runs errors (consecutive cycles at several ``pclk`` phases) and
+       apb
+   * - DR-3
+     - A reset of one domain leaves the crossings inconsistent. ``rst_n``
+       alone returns the core's ``CTRL`` copy to its reset value while APB
+       still reads the written one, and a half-cleared crossing shows a false
+       error on the ``pclk`` side.
+     - high
+     - Each reset is also synchronized into the other domain and resets that
+       domain's end of every crossing. After either reset ``CTRL`` is sent
+       again once both domains are out of reset.
+     - bench runs reset_core, reset_apb and reset_both
+   * - DR-4
+     - Out-of-range fields had no outcome. An XOR shuffle with k = 64 names
+       lanes that do not exist, truncating k turns a shift by 64 into a shift
+       by 0, and with ``ENTRIES`` at 10 the entry numbers 10 to 15 are
+       undefined.
+     - medium
+     - k is an unsigned 32-bit value. Rotate uses k mod 64, a shift of 64 or
+       more gives 0 in every lane, and XOR shuffle and broadcast use k[5:0].
+       An entry of ``ENTRIES`` or more makes a null operation that consumes
+       its beat and sets ``BAD_ENTRY``.
+     - bench runs permute (k = 0, 63, 64 and 2\ :sup:`32` - 1 for every
+       family) and errors
+   * - DR-5
+     - With results on frame south, the frame north operand pins of a
+       mirrored row lie on its physical south edge, so operand and result
+       buses of several rows cross the same tile and M7 over it needs 896
+       wires where 640 were planned.
+     - medium
+     - Operand and result pins share frame north, which gives 512 bus wires
+       and 256 stride-32 wires over every tile (768 of 1,250 M7 tracks). M7
+       is budgeted tile by tile.
+     - top global route congestion
+   * - DR-6
+     - The tile's M5 straps cross the north and south edges. At the stock
+       strap pitch about 760 pin slots remained on frame south, which needed
+       770.
+     - medium
+     - Results move to frame north, the tile straps go to a 10.8 um pitch
+       (1,520 tracks kept), and the pin table counts tracks per edge.
+     - tile pin placement report
+   * - DR-7
+     - Port C returns values written by younger operations. A rotate that
+       merges from entry 5 reads it in cycle 6, and an operation whose beat
+       follows within 5 cycles has already written entry 5 through W0.
+     - medium
+     - No interlock. The interface specification states that C returns the
+       entry as written up to its read cycle and gives the window that the
+       scheduler keeps free (5 cycles for a permute, 12 for a scan).
+     - bench run ordering, at every distance inside and at both edges of the
+       window
+   * - DR-8
+     - The tile needs 17 combiners, not 13. The per-lane initial values of
+       cycle 14 need four more, and cycle 14 becomes a full combine stage.
+     - medium
+     - 17 combiners are budgeted, and cycle 14 is treated as one of the
+       tightest stages.
+     - placed timing of cycle 14 paths, and the first synthesis count
+   * - DR-9
+     - Exchange pins cannot cross the channel straight. Mirroring puts output
+       bit *j* of a tile opposite output bit *j* of its partner, not its input
+       bit.
+     - medium
+     - The output and input pins of one lane bit sit on adjacent tracks with a
+       spare track beside them, and the channel swaps the pair with a short
+       jog, at 1.5 tracks a pin.
+     - tile pin placement report and top global route congestion
+   * - DR-10
+     - The tile clock estimate of 180 ps fails with ICGx1 entry gates. An
+       ICGx1 driving a 32-flop entry takes 120 to 150 ps with a 200 to 290 ps
+       slew at SS, and insertion reaches 505 to 620 ps with derate against the
+       limit of 590 ps.
+     - high
+     - Entry gates are ICGx3 or stronger. The budget is 220 ps in a tile and
+       270 ps in the top tree, 490 ps in all.
+     - tile clock tree latency, and the flat insertion and skew report
+   * - DR-11
+     - Levels 10 and 11 and the exclusive select seemed to cross the long row
+       gap again. Lane 16 adds lane 15 from tile 3, about 470 um away, without
+       a wire stage, and the stage reaches about 874 ps with uncertainty.
+     - high
+     - An even tile keeps lane 4t - 1 from its level 9 wire stage, which is
+       final by then, and an odd tile takes it from its stride-4 partner
+       after level 9. No path from tile 3 to tile 4 ends in cycles 12 to 14.
+     - bench run scan (lanes 15, 31 and 47 decide the results), and placed
+       timing of cycle 14 paths
+   * - DR-12
+     - One register-file entry costs about 600 cells per tile, not 450 (128
+       flops, 128 write muxes, about 350 read-mux cells and four gates), so
+       the tile base count and the step per entry were wrong.
+     - medium
+     - 600 cells an entry are used in the sizes and in setting ``ENTRIES``.
+     - the first synthesis count per unit
+   * - DR-13
+     - Pairing by order slips when an operation and its beat arrive in the
+       same cycle with the queue empty. The beat is discarded, and the
+       operation then pairs with the next wave's beat. A core reset in
+       mid-traffic loses every operation in flight, and the beats that follow
+       pair with the wrong operations until the stream pauses.
+     - high
+     - A 4-bit sequence tag travels on ``op_`` and ``opnd_``. The beat
+       removes stale operations older than its tag, a late operation whose
+       beat has passed is filtered out, and a beat with no operation of its
+       tag is discarded. The tag also handles overflow, so no skip count
+       exists.
+     - bench runs errors, reset_core and reset_both
+   * - DR-14
+     - W1 had no stated cycle, so the scheduler could not keep the ordering
+       of writes and merge reads.
+     - medium
+     - W1 writes in cycle 7 (permute) and cycle 14 (scan). The scheduler's
+       ordering rule covers W1 as well as W0.
+     - bench run ordering
+   * - DR-15
+     - A reset asserted asynchronously reached synchronous-reset logic
+       without synchronization, so ``res_valid`` could go metastable when
+       ``rst_n`` fell near a clock edge.
+     - high
+     - Each reset synchronizer feeds two plain stages in its domain before
+       any synchronous reset, so assertion and release are both on the clock.
+       The minimum reset length of 40 ns and the first accepting edge E5
+       follow from it.
+     - bench runs reset_core, reset_apb and reset_both, and the clock-domain
+       crossing check
+   * - DR-16
+     - The shift fill value and the initial value of a scan or reduction had
+       no source.
+     - medium
+     - The fill value is 0. ``op_init`` selects ``op_scalar`` for a
+       reduction or the merge lanes for a scan as the initial value, and
+       the identity otherwise.
+     - bench runs permute and scan
+   * - DR-17
+     - The tile port list puts 801 pins on frame west: 512 stride-8
+       exchange pins, 192 scan-tree pins, 86 control pins and 11 reset and
+       test pins. None faces its partner, so they need 1,602 of 1,660 tracks
+       (96.5%), where the pin table planned 740 pins and 1,480 tracks.
+     - medium
+     - Control, reset and test pins move to frame south, where the
+       horizontal channels deliver them. Frame west keeps 704 pins on 1,408
+       tracks (85%) and frame south takes 673 pins on 1,058 of 1,520 tracks
+       (70%).
+     - tile pin placement report and top global route congestion
+   * - DR-18
+     - Every flop was to be a scan flop, but the two clearing stages of each
+       reset synchronizer need an asynchronous clear, and no ASAP7 scan flop
+       has one. Eight flops cannot be stitched.
+     - low
+     - The eight clearing stages stay off the chains. ``rst_n`` and
+       ``presetn`` are held high in shift, so they hold 1, and the plain
+       stages after them are on the chains.
+     - scan shift simulation through every chain, and bench runs reset_core
+       and reset_apb
+   * - DR-19
+     - Operations A, B and C (tags 1, 2 and 3) are each sent two cycles
+       ahead of their beats. A's beat is lost. B's beat in cycle c - 1
+       removes A and discards B. C's beat in cycle c then finds C undecoded,
+       because two operations ahead of it left in cycle c - 1, and C is
+       discarded with ``UNDECODED`` although its lead was two cycles.
+     - low
+     - No change to the design. The tags keep pairing, and the extra loss
+       follows a missing beat that already sets ``MISSING_BEAT``. The
+       interface specification states the exception in section 5.3.
+     - bench run errors (a missing beat followed by beats in the next two
+       cycles)
