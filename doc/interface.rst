@@ -23,7 +23,7 @@ of a 64-bit mask belongs to lane *i*. All times in this document are counted
 in ``clk`` cycles unless ``pclk`` is named. A cycle is named by the rising
 edge that ends it, and a transfer "in cycle *c*" is sampled at that edge.
 
-The number of register-file entries per lane is ``ENTRIES``, set to 8 in this
+The number of register-file entries per lane is ``ENTRIES``, set to 12 in this
 release and readable in the ``PARAM`` register.
 
 2 Ports
@@ -171,7 +171,9 @@ result.
 The FP32 combiners follow minimum and maximum of IEEE 754-2019. A NaN (exponent
 0xFF and a nonzero fraction) on either input gives the canonical quiet NaN
 0x7FC00000, and -0 orders below +0. Other values order by their numeric value,
-infinities included. Denormals are ordered as numbers and are not flushed.
+infinities included. Denormals are ordered as numbers and are not flushed. Every
+FP32 scan lane and reduction value whose combined lanes include a NaN is the
+canonical NaN, also when it holds a single active lane.
 
 3.4 Initial values
 ------------------
@@ -195,8 +197,8 @@ sustains one wave of 2,048 bits per cycle.
    Family                          Latency   Port
    ==============================  ========  ============
    permute                         8         ``res_``
-   inclusive and exclusive scan    15        ``res_``
-   reduction                       10        ``red_``
+   inclusive and exclusive scan    16        ``res_``
+   reduction                       11        ``red_``
    ==============================  ========  ============
 
 A reduction gives no result wave and writes no entry.
@@ -219,14 +221,16 @@ operation's beat (cycle 0).
    W0      ``op_load_entry``   1                           beat into the entry, every lane
    A       ``op_source``       1                           source wave of a permute
    B       ``op_source``       1                           source wave of a scan or reduction
-   C       ``op_merge``        6 (permute), 13 (scan)      merge and initial values
-   W1      ``op_save_entry``   7 (permute), 14 (scan)      result into the entry, active lanes
+   C       ``op_merge``        6 (permute), 14 (scan)      merge and initial values
+   W1      ``op_save_entry``   8 (permute), 16 (scan)      result into the entry, active lanes
    ======  ==================  ==========================  ================================
 
 A write in cycle *c* takes effect at the end of cycle *c*. A read in cycle
 *c* returns the entry as written at the end of cycle *c*, so a read in the
 cycle of a write returns the written value. When W0 and W1 write one lane of
-one entry in the same cycle, W0 (the younger operation) wins. W0 writes only
+one entry in the same cycle, W0 (the younger operation) wins. W1 writes the value that
+the result register holds in its cycle, which is the cycle in which the
+result is on ``res_``. W0 writes only
 when ``op_load_en`` is 1, and W1 only when ``op_save_en`` is 1 and the
 result is delivered. Register-file contents are not reset.
 
@@ -242,7 +246,7 @@ operation through W1. An operation whose beat comes *d* cycles after the beat
 of an older operation writes through W0 in the older operation's cycle
 *d* + 1. The scheduler must therefore keep every entry that an operation
 merges from free of W0 writes by the operations whose beats follow within 5
-cycles (permute) or 12 cycles (scan), and free of W1 writes due before its C
+cycles (permute) or 13 cycles (scan), and free of W1 writes due before its C
 read. It must also not let a younger operation write an entry that an older
 operation will write through W1 later, because the later write stands. The
 unit gives the results stated in section 4.1 when these rules are broken.
@@ -303,7 +307,7 @@ long as the scheduler keeps its tags consecutive. Beats are ignored, with no sta
 5.4 Results due in one cycle
 ----------------------------
 
-A permute whose beat comes 7 cycles after the beat of a scan is due on
+A permute whose beat comes 8 cycles after the beat of a scan is due on
 ``res_`` in the same cycle as the scan. The scan's result is delivered. The
 permute's result and its W1 write are dropped.
 

@@ -208,15 +208,15 @@ def test_latency_and_throughput():
     scan = Operation(0, FAMILY_INCLUSIVE << 3 | COMBINE_ADD, load_en=1)
     reduce = Operation(1, FAMILY_REDUCE << 3 | COMBINE_UMAX, load_en=1)
     _, outputs = run([(scan, 0, 2, [1] * LANES), (reduce, 1, 3, LANE_NUMBERS)], 30)
-    assert [(cycle, tag) for cycle, tag, _ in results(outputs)] == [(2 + 15, 0)]
-    assert reductions(outputs) == [(3 + 10, 1, 63)]
+    assert [(cycle, tag) for cycle, tag, _ in results(outputs)] == [(2 + 16, 0)]
+    assert reductions(outputs) == [(3 + 11, 1, 63)]
 
 
 def test_write_ports():
     # W0 and W1 on one entry in one cycle
     first = Operation(0, PERMUTE_XOR, load_en=1, save_en=1, save_entry=3)
     second = Operation(1, PERMUTE_XOR, load_en=1, load_entry=3, source=3)
-    model, outputs = run([(first, 0, 2, wave_of(1)), (second, 6, 8, wave_of(2))], 20)
+    model, outputs = run([(first, 0, 2, wave_of(1)), (second, 7, 9, wave_of(2))], 20)
     assert model.entries[3] == wave_of(2)
     assert results(outputs)[0][2] == wave_of(1)
 
@@ -225,12 +225,12 @@ def test_write_ports():
     model.entries[6] = [7] * LANES
     saver = Operation(0, PERMUTE_XOR, load_en=1, save_en=1, save_entry=6, mask=0xFF)
     reader = Operation(1, PERMUTE_XOR, source=6)
-    _, outputs = run([(saver, 0, 2, wave_of(3)), (reader, 6, 8, wave_of(8))], 20, model)
+    _, outputs = run([(saver, 0, 2, wave_of(3)), (reader, 7, 9, wave_of(8))], 20, model)
     assert results(outputs)[1][2] == wave_of(3)[:8] + [7] * 56
 
-    # port C window edges, permute cycle 6 and scan cycle 13
+    # port C window edges, permute cycle 6 and scan cycle 14
     for kind, code, window, latency in (("permute", PERMUTE_XOR, 5, 8),
-                                        ("scan", FAMILY_INCLUSIVE << 3 | COMBINE_ADD, 12, 15)):
+                                        ("scan", FAMILY_INCLUSIVE << 3 | COMBINE_ADD, 13, 16)):
         for distance in (window, window + 1):
             model = XluTop()
             model.entries[4] = wave_of(9)
@@ -299,7 +299,7 @@ def test_undecoded_lead_of_one():
 def test_bad_code_and_entry():
     traffic = [
         (Operation(0, 0o06, load_en=1), 0, 2, wave_of(0)),
-        (Operation(1, PERMUTE_XOR, merge=9), 1, 3, wave_of(1)),
+        (Operation(1, PERMUTE_XOR, merge=12), 1, 3, wave_of(1)),
         (Operation(2, FAMILY_REDUCE << 3, save_en=1, save_entry=12), 2, 4, wave_of(2)),
         (rotate_one(3), 3, 5, wave_of(3)),
     ]
@@ -319,8 +319,8 @@ def test_result_conflict():
                              save_en=1, save_entry=5)
     model = XluTop()
     model.entries[5] = wave_of(7)
-    _, outputs = run([(scan, 0, 2, [1] * LANES), (late_permute, 7, 9, wave_of(1))], 30, model)
-    assert [(cycle, tag) for cycle, tag, _ in results(outputs)] == [(17, 0)]
+    _, outputs = run([(scan, 0, 2, [1] * LANES), (late_permute, 8, 10, wave_of(1))], 30, model)
+    assert [(cycle, tag) for cycle, tag, _ in results(outputs)] == [(18, 0)]
     assert model.status == CONFLICT
     assert model.entries[5] == wave_of(7)
 

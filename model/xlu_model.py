@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Sizes and codes
 # ----------------------------------------------------------------------------
 
-ENTRIES   = 8
+ENTRIES   = 12
 LANES     = 64
 LEVELS    = 12
 QUEUE     = 8
@@ -53,10 +53,10 @@ IDENTITY = {
 # port cycles, counted from the beat
 READ_SOURCE = 1
 WRITE_LOAD  = 1
-READ_MERGE  = {"permute": 6, "scan": 13}
-WRITE_SAVE  = {"permute": 7, "scan": 14}
-LOAD_RED    = 9
-RETIRE      = dict(WRITE_SAVE, reduce=LOAD_RED)
+READ_MERGE  = {"permute": 6, "scan": 14}
+LOAD_RESULT = {"permute": 7, "scan": 15}
+LOAD_RED    = 10
+RETIRE      = dict(LOAD_RESULT, reduce=LOAD_RED)
 
 # status bits
 OVERFLOW     = 1 << 0
@@ -388,6 +388,7 @@ class XluTop:
     def clear_core(self):
         self.queue = []
         self.flights = []
+        self.saving = None
         self.status = 0
         self.enable = 1
         self.last_tag = None
@@ -428,19 +429,23 @@ class XluTop:
 
         # results due this cycle
         due = {flight.decoded.kind: flight for age, flight in ages
-               if age == WRITE_SAVE.get(flight.decoded.kind)}
+               if age == LOAD_RESULT.get(flight.decoded.kind)}
         if "scan" in due and "permute" in due:
             self.status |= CONFLICT
         delivered = due.get("scan") or due.get("permute")
 
-        # W1 then W0, so W0 wins
+        # W1 from the result register, then W0, so W0 wins
+        if self.saving:
+            operation, result = self.saving
+            entry = self.entries[operation.save_entry]
+            for lane in range(LANES):
+                if operation.mask >> lane & 1:
+                    entry[lane] = result[lane]
+        self.saving = None
         if delivered:
             operation = delivered.decoded.operation
             if operation.save_en:
-                entry = self.entries[operation.save_entry]
-                for lane in range(LANES):
-                    if operation.mask >> lane & 1:
-                        entry[lane] = delivered.result[lane]
+                self.saving = (operation, delivered.result)
             self.ports.res_valid = 1
             self.ports.res_tag = operation.tag
             self.ports.res_data = delivered.result
