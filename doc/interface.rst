@@ -259,8 +259,10 @@ unit gives the results stated in section 4.1 when these rules are broken.
 
 The scheduler gives consecutive operations consecutive tags modulo 16, and
 gives each beat the tag of its operation. For two tags a and b, b is newer
-than a when (b - a) mod 16 lies between 1 and 8, and older when (a - b) mod
-16 does.
+than a when (b - a) mod 16 lies between 1 and 8, and a is then older than b.
+Note that at a distance of exactly 8 each tag is newer than the other. The
+check for late operations in section 5.2 asks whether a tag is newer, and
+step 1 of section 5.3 asks whether it is older.
 
 The unit keeps the tag of the last beat that it saw. After a core reset it
 has seen none, and every operation then counts as newer.
@@ -280,7 +282,9 @@ An operation with an undefined code, or one that names an entry of
 ``ENTRIES`` or more in a field that it uses, is queued as a null operation.
 The fields used are ``op_source`` always, ``op_load_entry`` when
 ``op_load_en`` is 1, ``op_merge`` for a permute or scan, and
-``op_save_entry`` when ``op_save_en`` is 1 for a permute or scan. A null
+``op_save_entry`` when ``op_save_en`` is 1 for a permute or scan. An
+undefined code is checked with the fields of its family in ``op_code[5:3]``,
+and with ``op_source`` and ``op_load_entry`` alone for families 4 to 7. A null
 operation consumes its beat, writes no entry and gives no result.
 
 5.3 Beats
@@ -401,7 +405,9 @@ domain. Its effects are given in Table 7.1.
                 the APB register.
    ===========  ================================================================
 
-Register-file contents survive either reset.
+Register-file contents survive either reset, except that an entry named by a
+W0 or W1 write of an operation in flight when ``rst_n`` falls is undefined
+afterwards.
 
 7.2 Minimum length and first transfer
 -------------------------------------

@@ -1,0 +1,281 @@
+// ============================================================================
+// xlu_op_queue.sv
+// Operation queue, head decode register and beat pairing
+// ============================================================================
+
+module xlu_op_queue
+  import xlu_pkg::*;
+  import xlu_op_pkg::*;
+(
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       test_mode,
+  input  logic       enable,
+
+  input  logic       op_valid,
+  input  op_entry_t  op_entry,
+  input  logic       op_bad_code,
+  input  logic       op_bad_entry,
+
+  input  logic       opnd_valid,
+  input  logic [3:0] opnd_tag,
+
+  output op_entry_t  dec,
+  output logic       execute,
+
+  output logic       overflow,
+  output logic       late_op,
+  output logic       undecoded,
+  output logic       orphan_beat,
+  output logic       missing_beat,
+  output logic       bad_code,
+  output logic       bad_entry
+);
+
+  localparam int DEPTH = 8;
+
+  op_entry_t              slot [DEPTH];
+  logic [2:0]             head;
+  logic [3:0]             count;
+  logic [3:0]             last_tag;
+  logic                   seen;
+  logic                   dec_valid;
+
+  logic                   beat;
+  logic                   arrival;
+  logic                   full;
+  logic                   late;
+  logic                   queued;
+  logic [2:0]             tail;
+  logic [DEPTH-1:0]       write_slot;
+
+  typedef struct packed {
+    logic [DEPTH:0] removed;
+    logic           matched;
+    logic           missing;
+  } outcome_t;
+
+  logic [DEPTH-1:0][3:0]  position_tag;
+  logic [DEPTH-1:0][3:0]  order_next;
+  logic [DEPTH-1:0]       present;
+  outcome_t [15:0]        outcome;
+  outcome_t               chosen;
+  logic [DEPTH:0]         removed;
+  logic [2:0]             head_next;
+  logic [3:0]             count_kept;
+  logic [3:0]             count_more;
+  logic                   leave_none;
+  logic                   leave_one;
+  logic                   dec_load;
+  op_entry_t              head_op;
+  op_entry_t              second_op;
+  op_entry_t              dec_next;
+  logic                   dec_clk;
+
+  // ==========================================================================
+  // Arrivals
+  // ==========================================================================
+
+  assign beat    = opnd_valid & enable & ~reset;
+  assign arrival = op_valid & enable & ~reset;
+
+  assign full = count[3];
+  assign late = (seen & ~newer(op_entry.tag, last_tag))
+              | (beat & ~newer(op_entry.tag, opnd_tag));
+  assign queued = arrival & ~full & ~late;
+  assign tail   = head + count[2:0];
+
+  // The tail slot is free whenever the queue is not full, so it is written
+  // without waiting for the late check, which keeps the beat tag off the gate
+  // enables.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      write_slot[e] = arrival & ~full & (tail == 3'(e));
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_slot
+    logic      slot_clk;
+    op_entry_t stored;
+
+    xlu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_slot[e]),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= op_entry;
+    end
+
+    assign slot[e] = stored;
+  end
+
+  // ==========================================================================
+  // Beat against the queue
+  // ==========================================================================
+
+  // The outcome of a beat is settled from registers for each of the sixteen
+  // tags it can carry, so the beat tag, which arrives 315 ps into the cycle,
+  // only selects one of them. Tags are also kept in queue order for this,
+  // which takes the head rotation off the path.
+  always_comb begin
+    logic [DEPTH-1:0] older;
+    logic [DEPTH-1:0] same;
+    logic [DEPTH-1:0] stale;
+    logic [DEPTH-1:0] first;
+    logic [DEPTH-1:0] leaving;
+    logic [DEPTH-1:0] span;
+
+    for (int p = 0; p < DEPTH; p++) begin
+      present[p] = (4'(p) < count);
+    end
+
+    for (int v = 0; v < 16; v++) begin
+      // stale prefix, then the next operation
+      for (int p = 0; p < DEPTH; p++) begin
+        older[p] = present[p] & newer(4'(v), position_tag[p]);
+        same[p]  = present[p] & (position_tag[p] == 4'(v));
+      end
+      for (int p = 0; p < DEPTH; p++) begin
+        span     = DEPTH'((2 << p) - 1);
+        stale[p] = &(older | ~span);
+        if (p == 0) begin
+          first[p] = ~older[p];
+        end else begin
+          first[p] = stale[p-1] & ~older[p];
+        end
+        leaving[p] = stale[p] | (first[p] & same[p]);
+      end
+
+      // leaving is a prefix, so it marks exactly one removal count
+      for (int r = 0; r <= DEPTH; r++) begin
+        if (r == 0) begin
+          outcome[v].removed[r] = ~leaving[0];
+        end else if (r == DEPTH) begin
+          outcome[v].removed[r] = leaving[DEPTH-1];
+        end else begin
+          outcome[v].removed[r] = leaving[r-1] & ~leaving[r];
+        end
+      end
+      outcome[v].matched = |(first & same);
+      outcome[v].missing = stale[0];
+    end
+  end
+
+  assign chosen  = outcome[opnd_tag];
+  assign removed = beat ? chosen.removed : (DEPTH+1)'(1);
+
+  // The head is decoded when dec holds it, so one tag compare decides.
+  assign execute = beat & dec_valid & (dec.tag == opnd_tag) & ~dec.null_op;
+
+  assign leave_none = removed[0];
+  assign leave_one  = removed[1];
+
+  // ==========================================================================
+  // Pointers, queue order and last beat
+  // ==========================================================================
+
+  // Positions past the new count are not present, so every one of them may
+  // take the arriving tag.
+  always_comb begin
+    logic [3:0] moved;
+
+    head_next  = '0;
+    count_kept = '0;
+    count_more = '0;
+    order_next = '0;
+    for (int r = 0; r <= DEPTH; r++) begin
+      head_next  = head_next  | ({3{removed[r]}} & (head + 3'(r)));
+      count_kept = count_kept | ({4{removed[r]}} & (count - 4'(r)));
+      count_more = count_more | ({4{removed[r]}} & (count - 4'(r) + 4'd1));
+      for (int p = 0; p < DEPTH; p++) begin
+        moved = op_entry.tag;
+        if ((p + r < DEPTH) && (4'(p + r) < count)) begin
+          moved = position_tag[3'(p + r)];
+        end
+        order_next[p] = order_next[p] | ({4{removed[r]}} & moved);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head  <= '0;
+      count <= '0;
+      seen  <= 1'b0;
+    end else begin
+      head  <= head_next;
+      count <= queued ? count_more : count_kept;
+      if (beat) begin
+        seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    position_tag <= order_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      last_tag <= opnd_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Head decode register
+  // ==========================================================================
+
+  // The quad selects are derived here, ahead of the late select, because
+  // the enqueue path from op_imm has no room for them.
+  function automatic op_entry_t settle(input op_entry_t queued_op);
+    settle = queued_op;
+    if ((queued_op.family == FAMILY_PERMUTE[1:0]) && (queued_op.variant == PERMUTE_QUAD)) begin
+      settle.route = quad_route(queued_op.route[7:0]);
+    end
+  endfunction
+
+  assign head_op   = settle(slot[head]);
+  assign second_op = settle(slot[head + 3'd1]);
+
+  assign dec_load = leave_one | (leave_none & ~dec_valid);
+  assign dec_next = leave_one ? second_op : head_op;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dec_valid <= 1'b0;
+    end else if (leave_none) begin
+      dec_valid <= dec_valid | present[0];
+    end else if (leave_one) begin
+      dec_valid <= present[1];
+    end else begin
+      dec_valid <= 1'b0;
+    end
+  end
+
+  xlu_clock_gate u_dec_gate (
+    .clk         (clk),
+    .enable      (dec_load),
+    .test_enable (test_mode),
+    .gated_clk   (dec_clk)
+  );
+
+  always_ff @(posedge dec_clk) begin
+    dec <= dec_next;
+  end
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+
+  assign overflow     = arrival & full;
+  assign late_op      = arrival & late;
+  assign bad_code     = queued & op_bad_code;
+  assign bad_entry    = queued & op_bad_entry;
+  assign missing_beat = beat & chosen.missing;
+  assign undecoded    = beat & chosen.matched & (chosen.missing | ~dec_valid);
+  assign orphan_beat  = beat & ~chosen.matched;
+
+endmodule

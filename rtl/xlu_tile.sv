@@ -1,0 +1,285 @@
+// ============================================================================
+// xlu_tile.sv
+// Lane tile with four lanes of the unit
+// ============================================================================
+
+module xlu_tile
+  import xlu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+  input  logic [3:0]   tile_index,
+
+  input  logic [127:0] opnd_data,
+  input  logic         ctl_valid,
+  input  logic [1:0]   ctl_kind,
+  input  logic         ctl_exclusive,
+  input  logic         ctl_init,
+  input  logic [2:0]   ctl_combiner,
+  input  logic         ctl_load_en,
+  input  logic [3:0]   ctl_load_entry,
+  input  logic [3:0]   ctl_source,
+  input  logic [3:0]   ctl_merge,
+  input  logic         ctl_save_en,
+  input  logic [3:0]   ctl_save_entry,
+  input  logic [47:0]  ctl_select,
+  input  logic [3:0]   ctl_partner_select,
+  input  logic [3:0]   ctl_fill,
+  input  logic [3:0]   ctl_mask,
+
+  output logic [127:0] net3_out,
+  input  logic [127:0] net3_in,
+  output logic [127:0] net4_out,
+  input  logic [127:0] net4_in,
+  output logic [127:0] net5_out,
+  input  logic [127:0] net5_in,
+  output logic [127:0] net6_out,
+  input  logic [127:0] net6_in,
+  output logic [127:0] net8_out,
+  input  logic [127:0] net8_in,
+  output logic [127:0] net9_out,
+  input  logic [127:0] net9_in,
+  output logic [127:0] net10_out,
+  input  logic [127:0] net10_in,
+
+  output logic [31:0]  tree_up4_out,
+  input  logic [31:0]  tree_up4_in,
+  output logic [31:0]  tree_up8_out,
+  input  logic [31:0]  tree_up8_in,
+  output logic [31:0]  tree_up16_out,
+  input  logic [31:0]  tree_up16_in,
+  output logic [31:0]  tree_up32_out,
+  input  logic [31:0]  tree_up32_in,
+  output logic [31:0]  tree_down16_out,
+  input  logic [31:0]  tree_down16_in,
+  output logic [31:0]  tree_down8_out,
+  input  logic [31:0]  tree_down8_in,
+  output logic [31:0]  tree_down4_out,
+  input  logic [31:0]  tree_down4_in,
+  output logic [31:0]  tree_pair_out,
+  input  logic [31:0]  tree_pair_in,
+
+  output logic [127:0] res_data,
+  output logic [3:0]   res_mask,
+  output logic [31:0]  red_total
+);
+
+  typedef logic [TILE_LANES-1:0][31:0] lanes_t;
+
+  // chains stitched after synthesis
+  assign scan_out = 4'd0;
+
+  // ==========================================================================
+  // Cycle 0 capture
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        exclusive;
+    logic        init;
+    logic [2:0]  combiner;
+    logic [3:0]  load_entry;
+    logic [3:0]  source;
+    logic [3:0]  merge;
+    logic        save_en;
+    logic [3:0]  save_entry;
+    logic [47:0] select;
+    logic [3:0]  partner_select;
+    logic [3:0]  fill;
+    logic [3:0]  mask;
+  } capture_t;
+
+  capture_t capture_d;
+  capture_t captured;
+  lanes_t   beat;
+
+  assign capture_d = '{
+    exclusive:      ctl_exclusive,
+    init:           ctl_init,
+    combiner:       ctl_combiner,
+    load_entry:     ctl_load_entry,
+    source:         ctl_source,
+    merge:          ctl_merge,
+    save_en:        ctl_save_en,
+    save_entry:     ctl_save_entry,
+    select:         ctl_select,
+    partner_select: ctl_partner_select,
+    fill:           ctl_fill,
+    mask:           ctl_mask
+  };
+
+  xlu_stage_bank #(.WIDTH(128 + $bits(capture_t))) u_capture_bank (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (ctl_valid),
+    .d         ({opnd_data, capture_d}),
+    .q         ({beat, captured})
+  );
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  logic        write0_enable;
+  logic [6:1]  network_valid;
+  logic [13:1] tree_valid;
+  logic        read_c_enable;
+  logic [3:0]  read_c_entry;
+  logic        result_enable;
+  logic        take_scan;
+  logic [3:0]  result_mask;
+  logic        write1_enable;
+  logic [3:0]  write1_entry;
+
+  xlu_tile_control u_control (
+    .clk           (clk),
+    .reset         (reset),
+    .test_mode     (test_mode),
+    .ctl_valid     (ctl_valid),
+    .ctl_kind      (ctl_kind),
+    .ctl_load_en   (ctl_load_en),
+    .mask          (captured.mask),
+    .merge         (captured.merge),
+    .save_en       (captured.save_en),
+    .save_entry    (captured.save_entry),
+    .write0_enable (write0_enable),
+    .network_valid (network_valid),
+    .tree_valid    (tree_valid),
+    .read_c_enable (read_c_enable),
+    .read_c_entry  (read_c_entry),
+    .result_enable (result_enable),
+    .take_scan     (take_scan),
+    .result_mask   (result_mask),
+    .write1_enable (write1_enable),
+    .write1_entry  (write1_entry)
+  );
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  lanes_t read_a_data;
+  lanes_t read_b_data;
+  lanes_t read_c_data;
+  lanes_t result_d;
+
+  xlu_regfile u_regfile (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .write0_enable (write0_enable),
+    .write0_entry  (captured.load_entry),
+    .write0_data   (beat),
+    .write1_enable (write1_enable),
+    .write1_entry  (write1_entry),
+    .write1_lanes  (result_mask),
+    .write1_data   (result_d),
+    .read_a_entry  (captured.source),
+    .read_a_data   (read_a_data),
+    .read_b_entry  (captured.source),
+    .read_b_data   (read_b_data),
+    .read_c_entry  (read_c_entry),
+    .read_c_data   (read_c_data)
+  );
+
+  // merge and initial values
+  lanes_t merge_data;
+
+  xlu_stage_bank #(.WIDTH($bits(lanes_t))) u_merge_bank (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (read_c_enable),
+    .d         (read_c_data),
+    .q         (merge_data)
+  );
+
+  // ==========================================================================
+  // Network and scan tree
+  // ==========================================================================
+
+  lanes_t permute_result;
+  lanes_t scan_result;
+
+  xlu_network_slice u_network (
+    .clk            (clk),
+    .test_mode      (test_mode),
+    .stage_valid    (network_valid),
+    .source         (read_a_data),
+    .select         (captured.select),
+    .partner_select (captured.partner_select),
+    .fill           (captured.fill),
+    .net3_in        (net3_in),
+    .net4_in        (net4_in),
+    .net5_in        (net5_in),
+    .net6_in        (net6_in),
+    .net8_in        (net8_in),
+    .net9_in        (net9_in),
+    .net10_in       (net10_in),
+    .net3_out       (net3_out),
+    .net4_out       (net4_out),
+    .net5_out       (net5_out),
+    .net6_out       (net6_out),
+    .net8_out       (net8_out),
+    .net9_out       (net9_out),
+    .net10_out      (net10_out),
+    .result         (permute_result)
+  );
+
+  xlu_scan_slice u_scan (
+    .clk             (clk),
+    .test_mode       (test_mode),
+    .tile_index      (tile_index),
+    .stage_valid     (tree_valid),
+    .source          (read_b_data),
+    .mask            (captured.mask),
+    .combiner        (captured.combiner),
+    .exclusive       (captured.exclusive),
+    .init            (captured.init),
+    .merge           (merge_data),
+    .tree_up4_in     (tree_up4_in),
+    .tree_up8_in     (tree_up8_in),
+    .tree_up16_in    (tree_up16_in),
+    .tree_up32_in    (tree_up32_in),
+    .tree_down16_in  (tree_down16_in),
+    .tree_down8_in   (tree_down8_in),
+    .tree_down4_in   (tree_down4_in),
+    .tree_pair_in    (tree_pair_in),
+    .tree_up4_out    (tree_up4_out),
+    .tree_up8_out    (tree_up8_out),
+    .tree_up16_out   (tree_up16_out),
+    .tree_up32_out   (tree_up32_out),
+    .tree_down16_out (tree_down16_out),
+    .tree_down8_out  (tree_down8_out),
+    .tree_down4_out  (tree_down4_out),
+    .tree_pair_out   (tree_pair_out),
+    .red_total       (red_total),
+    .result          (scan_result)
+  );
+
+  // ==========================================================================
+  // Result register and W1 data
+  // ==========================================================================
+
+  for (genvar j = 0; j < TILE_LANES; j++) begin : g_result
+    always_comb begin
+      if (!result_mask[j]) begin
+        result_d[j] = merge_data[j];
+      end else if (take_scan) begin
+        result_d[j] = scan_result[j];
+      end else begin
+        result_d[j] = permute_result[j];
+      end
+    end
+  end
+
+  xlu_stage_bank #(.WIDTH(4 + $bits(lanes_t))) u_result_bank (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (result_enable),
+    .d         ({result_mask, result_d}),
+    .q         ({res_mask, res_data})
+  );
+
+endmodule

@@ -1,0 +1,110 @@
+// ============================================================================
+// xlu_tile_control.sv
+// Stage valids, operation records and result arbitration
+// ============================================================================
+
+module xlu_tile_control
+  import xlu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  test_mode,
+
+  input  logic                  ctl_valid,
+  input  logic [1:0]            ctl_kind,
+  input  logic                  ctl_load_en,
+
+  input  logic [TILE_LANES-1:0] mask,
+  input  logic [3:0]            merge,
+  input  logic                  save_en,
+  input  logic [3:0]            save_entry,
+
+  output logic                  write0_enable,
+  output logic [6:1]            network_valid,
+  output logic [13:1]           tree_valid,
+
+  output logic                  read_c_enable,
+  output logic [3:0]            read_c_entry,
+
+  output logic                  result_enable,
+  output logic                  take_scan,
+  output logic [TILE_LANES-1:0] result_mask,
+  output logic                  write1_enable,
+  output logic [3:0]            write1_entry
+);
+
+  // ==========================================================================
+  // Stage valids
+  // ==========================================================================
+
+  logic        reset_q;
+  logic        load_valid;
+  logic [7:1]  permute_valid;
+  logic [14:1] scan_valid;
+  logic [6:1]  reduce_valid;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      load_valid    <= 1'b0;
+      permute_valid <= '0;
+      scan_valid    <= '0;
+      reduce_valid  <= '0;
+    end else begin
+      load_valid    <= ctl_valid && ctl_load_en;
+      permute_valid <= {permute_valid[6:1], ctl_valid && (ctl_kind == KIND_PERMUTE)};
+      scan_valid    <= {scan_valid[13:1], ctl_valid && (ctl_kind == KIND_SCAN)};
+      reduce_valid  <= {reduce_valid[5:1], ctl_valid && (ctl_kind == KIND_REDUCE)};
+    end
+  end
+
+  assign write0_enable = load_valid;
+  assign network_valid = permute_valid[6:1];
+  assign tree_valid    = {scan_valid[13:7], scan_valid[6:1] | reduce_valid};
+
+  // ==========================================================================
+  // Operation records
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [TILE_LANES-1:0] mask;
+    logic [3:0]            merge;
+    logic                  save_en;
+    logic [3:0]            save_entry;
+  } record_t;
+
+  record_t [14:1] record;
+  logic    [13:1] record_hold;
+
+  assign record[1]   = '{mask: mask, merge: merge, save_en: save_en, save_entry: save_entry};
+  assign record_hold = {scan_valid[13:7], scan_valid[6:1] | permute_valid[6:1]};
+
+  for (genvar k = 1; k < 14; k++) begin : g_record
+    xlu_stage_bank #(.WIDTH($bits(record_t))) u_bank (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .enable    (record_hold[k]),
+      .d         (record[k]),
+      .q         (record[k+1])
+    );
+  end
+
+  // ==========================================================================
+  // Port C and result arbitration
+  // ==========================================================================
+
+  // A scan and a permute meet at C and W1 only when both are due at the
+  // result register in one cycle, and the scan is then taken.
+  assign read_c_enable = scan_valid[13] || permute_valid[6];
+  assign read_c_entry  = scan_valid[13] ? record[13].merge : record[6].merge;
+
+  assign take_scan     = scan_valid[14];
+  assign result_enable = scan_valid[14] || permute_valid[7];
+  assign result_mask   = take_scan ? record[14].mask : record[7].mask;
+  assign write1_enable = take_scan ? record[14].save_en : (permute_valid[7] && record[7].save_en);
+  assign write1_entry  = take_scan ? record[14].save_entry : record[7].save_entry;
+
+endmodule
