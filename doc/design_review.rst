@@ -15,7 +15,8 @@ who had no part in it. They worked concrete cases through the plan and
 recomputed its budgets, and each fault below comes with the case that fails.
 The plan was fixed for every finding, and no requirement was eased. Findings
 DR-17 to DR-19 were found while the plan was written out as the design
-specification. The findings are given in Table 1.1 with the bench run or flow
+specification, and DR-20 and DR-21 in the trial synthesis and placement of
+the first tile RTL. The findings are given in Table 1.1 with the bench run or flow
 run that covers each.
 
 .. list-table:: Table 1.1 Review findings
@@ -211,3 +212,31 @@ run that covers each.
        interface specification states the exception in section 5.3.
      - bench run errors (a missing beat followed by beats in the next two
        cycles)
+   * - DR-20
+     - W1 wrote in the result cycle (cycle 7 for a permute, 14 for a scan).
+       A younger operation reading that entry through the same-cycle bypass
+       took the cycle 7 network output through port A, levels 1 and 2 and out
+       on ``net3_out``, two partner crossings in one cycle, and the cycle 14
+       initial-value combine ran into the cycle 1 scan combine. The trial
+       placement of the tile showed a worst slack of -1,064 ps with this
+       bypass and -595 ps without it.
+     - high
+     - W1 writes one cycle after the result register is loaded, from the
+       result register, in cycle 8 for a permute and 16 for a scan. The
+       bypass then carries only registered values. A saved result is seen by
+       the source read of an operation whose beat follows by at least 7
+       cycles (permute) or 15 (scan).
+     - bench run ordering, and the tile's placed timing by stage
+   * - DR-21
+     - Cycle 1 read port B with bypass, put the identity into inactive lanes
+       and combined scan level 1 in one stage. The trial synthesis put this
+       path at about 1.4 ns at SS against the 889 ps clock.
+     - high
+     - A source register ends cycle 1, and level 1 follows in cycle 2, so
+       every later scan stage moves one cycle. The scan latency becomes 16
+       and the reduction latency 11, within the bound of 17. Port C is read
+       in cycle 14, the ordering window of a scan becomes 13 cycles, and the
+       result conflict moves to a permute whose beat comes 8 cycles after a
+       scan's. The combiner is a hand-written parallel-prefix adder shared by
+       the add and the key compare.
+     - bench runs scan and ordering, and the tile's placed timing by stage

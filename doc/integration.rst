@@ -11,8 +11,8 @@ Tamarack-XLU integration notes
 ======
 
 Tamarack-XLU is delivered as one hard block, ``xlu_top``, which contains
-sixteen placements of the lane tile ``xlu_tile``. Its outline is about 398 by
-380 um in ASAP7, and it uses M1 to M7 for signals and M8 and M9 for power.
+sixteen placements of the lane tile ``xlu_tile``. Its outline is about 402 by
+384 um in ASAP7, and it uses M1 to M7 for signals and M8 and M9 for power.
 The operand bus enters on the north edge, results leave on the south edge,
 and the operation, scalar result, APB, clock, reset and test pins sit on the
 west edge. The block is placed with its north edge toward the operand
@@ -107,21 +107,22 @@ distance in cycles from an older operation's beat to a younger one's.
        ``OVERFLOW``.
    * - Writeback slot
      - A permute delivers on ``res_`` in cycle *c* + 8 and a scan in cycle
-       *c* + 15. A reduction delivers on ``red_`` in cycle *c* + 10 and
-       needs no ``res_`` slot. A permute beat 7 cycles after a scan beat is
+       *c* + 16. A reduction delivers on ``red_`` in cycle *c* + 11 and
+       needs no ``res_`` slot. A permute beat 8 cycles after a scan beat is
        never sent, because the permute's result and W1 write would be dropped
        with ``CONFLICT``.
    * - Merge entry
      - The entry that an operation merges from receives no W0 write from an
-       operation with *d* of 1 to 5 (permute) or 1 to 12 (scan), and no W1
-       write due before its read in cycle *c* + 6 (permute) or *c* + 13
+       operation with *d* of 1 to 5 (permute) or 1 to 13 (scan), and no W1
+       write due before its read in cycle *c* + 6 (permute) or *c* + 14
        (scan).
    * - W1 order
      - A younger operation never writes an entry that an older operation
        will still write through W1, because the later write stands.
    * - Saved results
-     - A result saved through W1 is seen by the source read of an operation
-       with *d* of at least 6 (permute) or 13 (scan).
+     - A result saved through W1 in cycle *c* + 8 (permute) or *c* + 16
+       (scan) is seen by the source read of an operation with *d* of at
+       least 7 (permute) or 15 (scan).
 
 The cycles behind these rules are given in the interface specification,
 sections 4.1 and 4.2. Every break of a pairing rule sets a sticky bit of
@@ -168,7 +169,7 @@ carries the 512 bits of tiles x, x + 4, x + 8 and x + 12.
    ``res_data``, ``res_mask``             south  M7     below the tile column of each lane
    ``res_valid``, ``res_tag``             south  M7     below the west strip
    ``op_*``                               west   M6     north half of the edge
-   ``clk``                                west   M6     middle of the edge (y = 190 um)
+   ``clk``                                west   M6     middle of the edge (y = 192 um)
    ``red_*``, ``apb_*``, ``pclk``         west   M6     south half of the edge
    ``rst_n``, ``presetn``                 west   M6     beside ``clk``
    ``scan_*``, ``test_mode``              west   M6     south end of the edge
@@ -199,7 +200,7 @@ run at 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and
    =========  ========  ================================  =================
    Chain      Clock     Contents                          Flops (estimate)
    =========  ========  ================================  =================
-   0 to 15    ``clk``   tile *c* and part of the top      about 4,410
+   0 to 15    ``clk``   tile *c* and part of the top      about 5,150
    16         ``pclk``  APB and configuration flops       about 80
    =========  ========  ================================  =================
 

@@ -21,8 +21,8 @@ The unit is built in ASAP7 as two levels. The lane tile ``xlu_tile`` holds
 four lanes and is hardened once and placed sixteen times in a 4 by 4 array.
 The top ``xlu_top`` holds the operation queue and decoder, the reduction
 return, the APB configuration registers and the resets, and it owns every wire
-between tiles. The unit contains about 395,000 cells on an outline of about
-398 by 380 um (section 10).
+between tiles. The unit contains about 371,000 cells on an outline of about
+402 by 384 um (section 10).
 
 Ports, operation codes, registers, errors and resets at the boundary are
 defined in the Tamarack-XLU interface specification. This document gives the
@@ -61,25 +61,29 @@ take the merge entry's lane.
 -------------
 
 The seven combiners and their identities are given in Table 3.2 of the
-interface specification. Every combiner instance contains one 32-bit adder
-and one 32-bit comparator. The comparator works on an order-preserving key, so
-one circuit serves all six minimum and maximum functions. The key inverts bit
-31 for signed integers, keeps the value for unsigned integers, and for FP32
-inverts every bit of a negative value and bit 31 of a positive one. This puts
--0 below +0 and orders infinities and denormals as numbers. A NaN on either
-FP32 input forces the result to 0x7FC00000.
+interface specification. Every combiner instance is built around one 32-bit
+parallel-prefix adder, written by hand, which serves both the add and the
+compare. The compare subtracts two order-preserving keys and takes the order
+from the carry out, so one circuit serves all six minimum and maximum
+functions. The key inverts bit 31 for signed integers, keeps the value for
+unsigned integers, and for FP32 inverts every bit of a negative value and bit
+31 of a positive one. This puts -0 below +0 and orders infinities and
+denormals as numbers. A NaN on either FP32 input forces the result to
+0x7FC00000.
 
 2.3 Register file
 -----------------
 
-Each lane holds ``ENTRIES`` entries of 32 bits (8 in this release, 4 to 12
-allowed) in standard-cell flops, with write ports W0 and W1 and read ports A,
-B and C. Their entries and cycles are given in Table 4.1 of the interface
-specification. Every entry of every lane has its own clock gate
-(``xlu_clock_gate``), enabled by its write decode and by ``test_mode``. W0
-has priority over W1 in the write mux, and each read mux bypasses the write
-data of its own cycle. There is no interlock, so the scheduler keeps the
-ordering windows of the interface specification, section 4.2.
+Each lane holds ``ENTRIES`` entries of 32 bits (12 in this release, the top of
+the allowed range of 4 to 12) in standard-cell flops, with write ports W0 and
+W1 and read ports A, B and C. Their entries and cycles are given in Table 4.1
+of the interface specification. Every entry of every lane has its own clock
+gate (``xlu_clock_gate``), enabled by its write decode and by ``test_mode``.
+W0 has priority over W1 in the write mux, and each read mux bypasses the write
+data of its own cycle. W1 takes its data from the result register one cycle
+after it is loaded, so both bypassed values come from registers. There is no
+interlock, so the scheduler keeps the ordering windows of the interface
+specification, section 4.2.
 
 ``ENTRIES`` is the sizing parameter of the tile (section 10.2). Throughput
 and latency do not depend on it.
@@ -155,7 +159,8 @@ of section 5.2.
 4.2 Scan tree
 -------------
 
-The scan tree has eleven combine levels. The up-sweep (scan levels 1 to 6,
+The scan tree has eleven combine levels, which follow a register of the
+source lanes (section 6.2). The up-sweep (scan levels 1 to 6,
 strides 1 to 32) combines lane *i* - *s* into lane *i* for every lane with
 (*i* + 1) mod 2\ *s* = 0 and ends with the total in lane 63 of tile 15. The
 down-sweep (scan levels 7 to 11, strides 16, 8, 4, 2 and 1) combines lane
@@ -171,17 +176,17 @@ direction that a position uses and ties every other tree input to zero.
    =====  ==========  =====================================  =================  ==========  ======  =====================
    Level  Stride      Source tile to receiving tile          Port               Frame edge  Cycle   Route
    =====  ==========  =====================================  =================  ==========  ======  =====================
-   1      up 1        inside                                                                1       inside the tile
-   2      up 2        inside                                                                2       inside the tile
-   3      up 4        t - 1 to every odd t                   ``tree_up4``       east        3       facing, one channel
-   4      up 8        1, 5, 9, 13 to 3, 7, 11, 15            ``tree_up8``       west        4       two pitches on M6
-   5      up 16       3 to 7, 11 to 15                       ``tree_up16``      south       5       facing, one channel
-   6      up 32       7 to 15                                ``tree_up32``      north       6       two pitches on M7
-   7      down 16     7 to 11                                ``tree_down16``    north       7       facing, one channel
-   8      down 8      3 to 5, 7 to 9, 11 to 13               ``tree_down8``     west        8, 9    two pitches and a row
-   9      down 4      t - 1 to every even t from 2           ``tree_down4``     west        10, 11  see below
-   10     down 2      lane 4t - 1 (see below)                ``tree_pair``      east        12      facing, one channel
-   11     down 1      lane 4t - 1 (see below)                                               13      inside the tile
+   1      up 1        inside                                                                2       inside the tile
+   2      up 2        inside                                                                3       inside the tile
+   3      up 4        t - 1 to every odd t                   ``tree_up4``       east        4       facing, one channel
+   4      up 8        1, 5, 9, 13 to 3, 7, 11, 15            ``tree_up8``       west        5       two pitches on M6
+   5      up 16       3 to 7, 11 to 15                       ``tree_up16``      south       6       facing, one channel
+   6      up 32       7 to 15                                ``tree_up32``      north       7       two pitches on M7
+   7      down 16     7 to 11                                ``tree_down16``    north       8       facing, one channel
+   8      down 8      3 to 5, 7 to 9, 11 to 13               ``tree_down8``     west        9, 10   two pitches and a row
+   9      down 4      t - 1 to every even t from 2           ``tree_down4``     west        11, 12  see below
+   10     down 2      lane 4t - 1 (see below)                ``tree_pair``      east        13      facing, one channel
+   11     down 1      lane 4t - 1 (see below)                                               14      inside the tile
    =====  ==========  =====================================  =================  ==========  ======  =====================
 
 Two crossings are too long for a combine in the same cycle, so each gets a
@@ -291,19 +296,24 @@ The top sets the selects as follows, with b the bit index of a level's stride.
 5.3 Pipeline
 ------------
 
-Tables 6.1 and 6.2 hold, restated here by register stage. Cycle 0
-captures the beat and every ``ctl_`` input. Cycle 1 performs the W0 write,
-reads A and B with bypass, applies levels 1 and 2, drives level 2 on
-``net3_out`` and registers level 3. Cycles 2 to 6 register levels 4, 5, 6 with
-7, 8 and 9. Port C is read in cycle 6. Cycle 7 registers levels 10 to 12,
-fill and merge into the result register and performs W1. The scan tree
-registers its levels L1 (up stride 1) in cycle 1, up strides 2, 4, 8, 16, 32
-in cycles 2 to 6, down stride 16 in cycle 7, the stride-8 wire stage in cycle
-8 and its combine in cycle 9, the stride-4 wire stage in cycle 10 and its
-combine in cycle 11, down strides 2 and 1 in cycles 12 and 13, reads C in
-cycle 13, and registers the exclusive select, initial value and merge into
-the result register in cycle 14 with W1. When a permute and a scan reach the
-result register in the same cycle the scan is taken.
+Tables 6.1 and 6.2 give the pipeline by register stage. Cycle 0 captures the
+beat and every ``ctl_`` input. Cycle 1 performs the W0 write, reads A and B
+with bypass, applies levels 1 and 2, drives level 2 on ``net3_out`` and
+registers level 3. Cycles 2 to 6 register levels 4, 5, 6 with 7, 8 and 9, and
+port C is read in cycle 6. Cycle 7 registers levels 10 to 12, fill and merge
+into the result register, and W1 writes the result register's value in cycle
+8.
+
+In cycle 1 the scan tree registers the source lanes from port B, with the
+identity in every inactive lane. It registers level 1 (up stride 1) in cycle
+2, up strides 2, 4, 8, 16 and 32 in cycles 3 to 7, down stride 16 in cycle 8,
+the stride-8 wire stage in cycle 9 and its combine in cycle 10, the stride-4
+wire stage in cycle 11 and its combine in cycle 12, and down strides 2 and 1
+in cycles 13 and 14. Port C is read in cycle 14. Cycle 15 registers the
+exclusive select, the initial value and the merge into the result register,
+and W1 writes in cycle 16. When a permute and a scan reach the result
+register in the same cycle the scan is taken (section 6.5).
+
 6 Pipeline and latency
 ======================
 
@@ -325,8 +335,14 @@ operand beat. The permute pipeline is given in Table 6.1.
    4      exchange, levels 6 and 7                                         level 7
    5      exchange, level 8                                                level 8
    6      exchange, level 9, read C                                        level 9, merge lanes
-   7      exchange, levels 10 to 12, fill, mask merge, W1                  result
+   7      exchange, levels 10 to 12, fill, mask merge                      result
+   8      result on ``res_``, W1 from the result register                  register-file entry
    =====  ===============================================================  ====================
+
+The result register drives ``res_data`` and the W1 data in cycle 8. W1 is not
+written from the cycle 7 network output because the read bypass of a younger
+operation's cycle 1 would then chain two partner crossings into one cycle
+(section 6.4).
 
 6.2 Scan and reduction pipeline
 -------------------------------
@@ -340,21 +356,27 @@ of Table 4.2.
    Cycle  Scan work                                                         Reduction work
    =====  ================================================================  =====================================
    0      capture, as for a permute                                         as for a scan
-   1      read B with bypass, identity for inactive lanes, level 1          as for a scan
-   2      level 2                                                           as for a scan
-   3      level 3                                                           as for a scan
-   4      level 4                                                           as for a scan
-   5      level 5                                                           as for a scan
-   6      level 6, total in tile 15                                         total into the ``red_total`` register
-   7      level 7                                                           total across to the top
-   8      level 8 wire stage                                                initial value combine in the top
-   9      level 8                                                           ``red_`` output register
-   10     level 9 wire stage
-   11     level 9
-   12     level 10
-   13     level 11, read C
-   14     exclusive select, initial value, mask merge, W1, result register
+   1      read B with bypass, identity for inactive lanes, source register  as for a scan
+   2      level 1                                                           as for a scan
+   3      level 2                                                           as for a scan
+   4      level 3                                                           as for a scan
+   5      level 4                                                           as for a scan
+   6      level 5                                                           as for a scan
+   7      level 6, total in tile 15                                         total into the ``red_total`` register
+   8      level 7                                                           total across to a register in the top
+   9      level 8 wire stage                                                initial value combine in the top
+   10     level 8                                                           ``red_`` output register
+   11     level 9 wire stage
+   12     level 9
+   13     level 10
+   14     level 11, read C
+   15     exclusive select, initial value, mask merge, result register
+   16     result on ``res_``, W1 from the result register
    =====  ================================================================  =====================================
+
+The source register of cycle 1 keeps the register-file read, its bypass and
+the identity select apart from the first combine. Together in one cycle they
+take about 1.4 ns at SS.
 
 6.3 Latency
 -----------
@@ -370,34 +392,39 @@ of the requirements (8 cycles for a permute, 17 for a scan or a reduction).
    Family     Register stages                                    Latency  Bound  Spare
    =========  =================================================  =======  =====  =====
    permute    capture, 7 exchanges                               8        8      0
-   scan       capture, 11 levels, 2 wire stages, final merge     15       17     2
-   reduction  capture, 6 levels, crossing, combine, output       10       17     7
+   scan       capture, source, 11 levels, 2 wire stages, merge   16       17     1
+   reduction  capture, source, 6 levels, crossing, combine,      11       17     6
+              output
    =========  =================================================  =======  =====  =====
 
 The permute has no spare cycle. Each exchange takes a cycle because the
 stride-8 and stride-32 hops span two tile pitches, and eight exchanges would
 give 9 cycles. The shared exchange of levels 6 and 7 is what brings the
-permute to 8. The scan spends two of its three spare cycles on the wire
-stages of the two long crossings.
+permute to 8. The scan spends three of its four spare cycles on the wire
+stages of the two long crossings and on the source register, and one cycle
+is left.
 
 6.4 Tightest stages
 -------------------
 
-The tightest scan stages are a combine after a two-pitch crossing (cycles 4
-and 6), which takes about 650 ps of the 889 ps at SS, and cycle 14, which holds
+The tightest scan stages are a combine after a two-pitch crossing (cycles 5
+and 7), which takes about 650 ps of the 889 ps at SS, and cycle 15, which holds
 a full combine for the initial value with the exclusive select and the merge.
 In cycle 1 the level 2 value leaves the tile unregistered on ``net3_out``, so
 the path runs from one tile's register file through the channel into its
-partner's level 3 register. ``ctl_valid`` depends on the beat's tag, which
+partner's level 3 register. Its bypass takes the W0 data from the capture
+register and the W1 data from the result register, so no network or tree
+output enters the cycle. ``ctl_valid`` depends on the beat's tag, which
 arrives 315 ps after the edge, so its compare and its fanout to all sixteen
 tiles share the remaining 425 ps of the top's 740 ps in cycle 0. The permute
-stages carry 2:1 muxes and are bound by their wires. The budgets of these paths are given in section 10.6.
+stages carry 2:1 muxes and are bound by their wires. The budgets of these
+paths are given in section 10.6.
 
 6.5 Result register
 -------------------
 
-A permute whose beat comes 7 cycles after the beat of a scan reaches the
-result register in the same cycle as the scan, because 7 + 8 = 15. Every tile
+A permute whose beat comes 8 cycles after the beat of a scan reaches the
+result register in the same cycle as the scan, because 8 + 8 = 16. Every tile
 then takes the scan and drops the permute's result and its W1 write, and the
 top sets ``CONFLICT`` (interface specification, section 5.4). A reduction
 never uses the result register.
@@ -451,19 +478,19 @@ about 1,000.
 7.4 Result tracking
 -------------------
 
-A delay line of 15 stages carries each executing operation's valid, kind and
+A delay line of 16 stages carries each executing operation's valid, kind and
 tag. ``res_valid`` and ``res_tag`` are driven from its permute tap at stage 8
-and its scan tap at stage 15, with the scan taken on a conflict.
-``red_valid`` and ``red_tag`` come from stage 10. ``res_data`` and
+and its scan tap at stage 16, with the scan taken on a conflict.
+``red_valid`` and ``red_tag`` come from stage 11. ``res_data`` and
 ``res_mask`` come from the tiles' result registers.
 
 7.5 Reduction return
 --------------------
 
-Tile 15 registers the total on ``red_total`` at the end of cycle 6. In cycle
-7 the total crosses about 370 um to a register in the top. In cycle 8 the
-top's combiner adds ``op_scalar`` when ``op_init`` is 1 and the identity
-otherwise. The scalar travels in the delay line. Cycle 9 moves the value to
+Tile 15 registers the total on ``red_total`` at the end of cycle 7. In cycle
+8 the total crosses about 370 um to a register in the top. In cycle 9 the
+top's combiner combines ``op_scalar`` when ``op_init`` is 1 and the identity
+otherwise. The scalar travels in the delay line. Cycle 10 moves the value to
 the ``red_`` output register at the west pins, which keeps the combiner off
 the 485 ps output budget.
 
@@ -564,14 +591,14 @@ joins them into its own. The lengths are estimates from section 10.1.
    =========  ========  ======================================================  =================
    Chain      Clock     Contents                                                Flops (estimate)
    =========  ========  ======================================================  =================
-   0 to 15    ``clk``   the four chains of tile *c* in series, then one         about 4,410
+   0 to 15    ``clk``   the four chains of tile *c* in series, then one         about 5,150
                         sixteenth of the top's ``clk`` flops
    16         ``pclk``  the top's ``pclk`` flops                                about 80
    =========  ========  ======================================================  =================
 
-A tile chain holds about 4,300 / 4 = 1,075 flops, and the top adds about
+A tile chain holds about 5,037 / 4 = 1,260 flops, and the top adds about
 1,720 / 16 = 108 to each ``clk`` chain. One load of the longest chain takes
-about 4,410 cycles of 10 ns, or 44 us.
+about 5,150 cycles of 10 ns, or 52 us.
 
 10 Floorplan and clocking
 =========================
@@ -579,26 +606,29 @@ about 4,410 cycles of 10 ns, or 44 us.
 10.1 Sizes
 ----------
 
-The sizes in this section are estimates, and the counts of the first
-synthesis are recorded in section 12. They count a scan flop as 0.36 um2 and
-any other cell as 0.09 um2. One register-file entry costs about 600 cells per
-tile (128 flops, 128 write muxes, about 350 read-mux cells and four clock
-gates), or 88.6 um2. The top's flops are its queue (about 1,070), the
-compact decode register (about 150), the delay lines and the reduction's
-registers (about 440), the configuration and status logic (about 110) and the
-reset synchronizers and tile reset registers (about 30), about 1,800 in all.
-The sizes per unit are given in Table 10.1.
+The sizes in this section are estimates for ``ENTRIES`` at 12, built from the
+trial synthesis of the tile at ``ENTRIES`` 8 (section 12). They count a scan
+flop as 0.36 um2 and any other cell as 0.09 um2. The trial tile counted
+20,205 cells, of which 4,525 are flops, or 3,040 um2. One register-file entry
+adds about 535 to 580 cells per tile, taken as 575 (128 flops, four clock
+gates and about 440 mux and decode cells), or 86.2 um2. Four more entries
+therefore bring the tile to about 22,500 cells and 3,385 um2 before scan
+replacement and placement buffering. The top's flops are its queue (about
+1,070), the compact decode register (about 150), the delay lines and the
+reduction's registers (about 440), the configuration and status logic (about
+110) and the reset synchronizers and tile reset registers (about 30), about
+1,800 in all. The sizes per unit are given in Table 10.1.
 
-.. table:: Table 10.1 Estimated sizes
+.. table:: Table 10.1 Estimated sizes at ENTRIES 12
 
    ==========================  ==========  ===========  =======  ===============
    Unit                        Scan flops  Other cells  Cells    Cell area (um2)
    ==========================  ==========  ===========  =======  ===============
-   register file, 8 entries    1,024       3,776        4,800    709
-   rest of the tile            3,276       15,924       19,200   2,612
-   ``xlu_tile``                4,300       19,700       24,000   3,321
+   register file, 12 entries   1,536       5,364        6,900    1,036
+   rest of the tile            3,501       12,099       15,600   2,349
+   ``xlu_tile``                5,037       17,463       22,500   3,385
    ``xlu_top`` (own cells)     1,800       9,200        11,000   1,476
-   unit (16 tiles and top)     70,600      324,400      395,000  54,612
+   unit (16 tiles and top)     82,400      288,600      371,000  55,636
    ==========================  ==========  ===========  =======  ===============
 
 The top also places buffers in the channels on its long wires, about 5,300 at
@@ -609,11 +639,13 @@ of 22,000 cells.
 10.2 Tile
 ---------
 
-At 52% utilization a tile of 3,321 um2 of cells needs 6,387 um2, which gives
-a square tile of 79.9 um, taken as 80 um. Each entry per lane adds 88.6 um2
-of cells and 170 um2 of tile, so the tile side is 75.5 um at 4 entries and
-84.1 um at 12. ``ENTRIES`` is set after the first synthesis so that the tile
-comes nearest 24,000 cells.
+At 52% utilization a tile of 3,385 um2 of cells needs 6,510 um2, which gives
+a square tile of 80.7 um, taken as 81 um. Each entry per lane adds 86.2 um2
+of cells and 166 um2 of tile, so the tile side is 72.0 um at 4 entries and
+76.5 um at 8. ``ENTRIES`` is set so that the tile comes nearest 24,000 cells.
+At 535 to 580 cells an entry the trial count of 20,205 at 8 entries stays
+below 24,000 up to 12 entries, the top of the allowed range, so ``ENTRIES``
+is 12.
 
 10.3 Outline
 ------------
@@ -621,9 +653,9 @@ comes nearest 24,000 cells.
 The tiles form a 4 by 4 array with x = t[1:0] counting from the west and
 y = t[3:2] from the north. The channels between tiles are 12 um, the top's
 logic sits in a 30 um strip on the west edge, and 12 um margins lie on the
-other three edges. The outline is therefore 30 + 4 x 80 + 3 x 12 + 12 = 398
-um wide and 12 + 4 x 80 + 3 x 12 + 12 = 380 um high, or 151,240 um2, in which
-the cells take 36%. The strip of 11,400 um2 holds 1,476 um2 of cells (13%).
+other three edges. The outline is therefore 30 + 4 x 81 + 3 x 12 + 12 = 402
+um wide and 12 + 4 x 81 + 3 x 12 + 12 = 384 um high, or 154,368 um2, in which
+the cells take 36%. The strip of 11,520 um2 holds 1,476 um2 of cells (13%).
 Its width is set by the west pins, the clock root and the control wires that
 turn east into the channels, not by its cells.
 
@@ -639,12 +671,12 @@ and an odd row is placed R180.
    Index   x (um)      y (um)      Mirror
    ======  ==========  ==========  ===========
    x = 0   30                      none
-   x = 1   122                     MY
-   x = 2   214                     none
-   x = 3   306                     MY
-   y = 0               288         none
-   y = 1               196         MX
-   y = 2               104         none
+   x = 1   123                     MY
+   x = 2   216                     none
+   x = 3   309                     MY
+   y = 0               291         none
+   y = 1               198         MX
+   y = 2               105         none
    y = 3               12          MX
    ======  ==========  ==========  ===========
 
@@ -659,10 +691,10 @@ Stride-8 and stride-32 partners are two pitches apart.
 10.4 Tile pins
 --------------
 
-An 80 um edge has 1,666 M4 or M5 tracks at the 48 nm pitch, taken as 1,660.
+An 81 um edge has 1,687 M4 or M5 tracks at the 48 nm pitch, taken as 1,680.
 The tile's M5 straps cross the north and south edges at a pitch of 10.8 um,
 and each VDD and VSS pair with its spacing takes about 19 tracks, so those
-edges keep about 1,520. Mirroring puts output bit *j* of a tile opposite
+edges keep about 1,530. Mirroring puts output bit *j* of a tile opposite
 output bit *j* of its partner. Each output and input bit of one lane bit
 therefore sit on adjacent tracks with a spare track beside the pair, and the
 channel swaps the pair with a short jog. A facing pin takes 1.5 tracks, and a
@@ -677,39 +709,39 @@ the horizontal channels 0/1 and 2/3.
    ==========  =====  ===============================================  =====  ================
    Frame edge  Layer  Contents                                         Pins   Tracks used
    ==========  =====  ===============================================  =====  ================
-   east        M4     ``net3``, ``net10``, ``tree_up4``,               641    962 of 1,660
+   east        M4     ``net3``, ``net10``, ``tree_up4``,               641    962 of 1,680
                       ``tree_pair``, ``clk``
-   west        M4     ``net4``, ``net9``, ``tree_up8``,                704    1,408 of 1,660
+   west        M4     ``net4``, ``net9``, ``tree_up8``,                704    1,408 of 1,680
                       ``tree_down8``, ``tree_down4``
-   south       M5     ``net5``, ``net8``, ``tree_up16``, ``ctl_*``,    673    1,058 of 1,520
+   south       M5     ``net5``, ``net8``, ``tree_up16``, ``ctl_*``,    673    1,058 of 1,530
                       ``reset``, ``scan_en``, ``test_mode``,
                       ``scan_in``, ``scan_out``
-   north       M5     ``net6``, ``tree_up32``, ``tree_down16``,        680    1,360 of 1,520
+   north       M5     ``net6``, ``tree_up32``, ``tree_down16``,        680    1,360 of 1,530
                       ``opnd_data``, ``res_data``, ``res_mask``,
                       ``red_total``, ``tile_index``
    ==========  =====  ===============================================  =====  ================
 
 The east edge has 640 facing pins (960 tracks) and the clock pin. The west
-pins face no partner, 704 x 2 = 1,408 tracks (85%). The south edge has 576
-facing pins (864 tracks) and 97 control and test pins at two tracks (194), 70%
+pins face no partner, 704 x 2 = 1,408 tracks (84%). The south edge has 576
+facing pins (864 tracks) and 97 control and test pins at two tracks (194), 69%
 in all. The north edge counts 680 pins at two tracks, 89%. The tile has 2,698
-pins on its 320 um perimeter. If the pins do not fit, a second pin layer pair
+pins on its 324 um perimeter. If the pins do not fit, a second pin layer pair
 (M2 and M3) is used before the tile grows.
 
 10.5 Wires over the tiles
 -------------------------
 
-The tiles route M1 to M5, and the top routes M6 and M7 over them. An 80 um
-tile has 1,250 M6 or M7 tracks at the 64 nm pitch. The figures below are
+The tiles route M1 to M5, and the top routes M6 and M7 over them. An 81 um
+tile has 1,265 M6 or M7 tracks at the 64 nm pitch. The figures below are
 before the vias of the power grid take their share.
 
 M7 (vertical) carries the operand and result buses and the stride-32 hops.
 Operand and result pins share frame north, so in every tile column the wires
 of four operand and four result buses pass over each tile as 512 wires in
 all, whatever its row. The stride-32 exchange adds 256 wires over the two
-rows between each pair, so M7 uses 768 of 1,250 tracks (61%) over every
+rows between each pair, so M7 uses 768 of 1,265 tracks (61%) over every
 tile. Column 3 also carries the 32 level 6 wires from tile 7 to tile 15 over
-rows 2 and 3, 800 tracks (64%).
+rows 2 and 3, 800 tracks (63%).
 
 M6 (horizontal) carries the stride-8 exchanges, 512 wires over the two
 columns between each pair, the 32-bit tree hops of levels 4, 8 and 9, and the
@@ -718,8 +750,8 @@ serves eight tiles, 29 shared control wires and 68 of each tile's own, 573
 wires at the strip. The channel's 187 M6 tracks take part of them, and the
 jogs of the stride-16 pairs keep its M4 tracks. The remaining 386 wires spread
 over the two rows beside the channel, 193 over each tile of column 0 and
-fewer further east. M6 therefore uses at most 512 + 32 + 193 = 737 of 1,250
-tracks (59%) over a tile.
+fewer further east. M6 therefore uses at most 512 + 32 + 193 = 737 of 1,265
+tracks (58%) over a tile.
 
 10.6 Port budgets
 -----------------
@@ -739,16 +771,16 @@ specification, section 2.2.
    top to tile ``ctl_``         0      740 (top)         included   122 (tile)
    ``net3`` exchange            1      450 (tile)        110        302 (tile)
    other network exchanges      2-7    122 (tile)        438        302 (tile)
-   tree hop with combine        3-7    122 (tile)        240        500 (tile)
-   tree hop into a wire stage   8, 10  122 (tile)        618        122 (tile)
-   ``red_total`` to the top     7      122 (tile)        618        122 (top)
-   tile result to ``res_``      7, 14  122 (tile)        385 (top)  355 (outside)
+   tree hop with combine        4-8    122 (tile)        240        500 (tile)
+   tree hop into a wire stage   9, 11  122 (tile)        618        122 (tile)
+   ``red_total`` to the top     8      122 (tile)        618        122 (top)
+   tile result to ``res_``      8, 16  122 (tile)        385 (top)  355 (outside)
    ``op_`` into the queue              400 (outside)     included   462 (top)
-   ``red_`` register to port    9      377 (top)         included   485 (outside)
+   ``red_`` register to port    11     377 (top)         included   485 (outside)
    ===========================  =====  ================  =========  ================
 
 The tile hop of level 10 (``tree_pair``) is a tree hop with combine in
-cycle 12. The receiving side includes the setup time, and the driving side
+cycle 13. The receiving side includes the setup time, and the driving side
 includes the clock to output delay. The tile constraints that follow from
 Table 10.4 are given in Table 10.5.
 
@@ -772,11 +804,11 @@ timing across the hierarchy checks every path with its real clock arrivals.
 ---------------
 
 The top's clock tree is an H-tree from the ``clk`` pin at the middle of the
-west edge (y = 190 um). Each tile's clock pin sits at the middle of its frame
+west edge (y = 192 um). Each tile's clock pin sits at the middle of its frame
 east edge, so tiles 0 and 1 of a row share a leaf in channel 0/1 and tiles 2
-and 3 a leaf in channel 2/3. The trunk runs 208 um east to the centre
-between the leaf columns, 92 um north or south to the centre of a row pair,
-92 um east or west to a leaf column and 46 um to the row centre, 438 um in
+and 3 a leaf in channel 2/3. The trunk runs 210 um east to the centre
+between the leaf columns, 93 um north or south to the centre of a row pair,
+93 um east or west to a leaf column and 47 um to the row centre, 443 um in
 all on M6 and M7 to every leaf.
 
 The insertion budget at SS is 270 ps in the top tree and 220 ps in a tile,
@@ -815,19 +847,37 @@ and RVT cells are unrestricted.
 12 Measured sizes
 =================
 
-This section holds the counts of the first synthesis. The estimates of
-section 10.1 are given in Table 12.1 beside the measured values.
+The trial synthesis of the first tile RTL at ``ENTRIES`` 8 (Yosys with the
+ASAP7 RVT SS library) gave the counts of Table 12.1. They were taken once with
+the units kept apart and once flat. The trial preceded the source register of
+cycle 1 (section 6.2).
 
-.. table:: Table 12.1 Estimated and measured sizes
+.. table:: Table 12.1 Trial counts of xlu_tile at ENTRIES 8
+
+   ============================================  ========  ========  ===========
+   Unit                                          Cells     Flops     Clock gates
+   ============================================  ========  ========  ===========
+   register file                                 6,181     1,024     32
+   scan tree slice                               9,205     1,889     13
+   network slice                                 5,209     948       6
+   control                                       316       194       13
+   capture, merge and result                     985       470       3
+   ``xlu_tile``, units kept apart                21,896    4,525     67
+   ``xlu_tile``, flat                            20,205    4,525     67
+   ============================================  ========  ========  ===========
+
+The estimates of section 10.1 for ``ENTRIES`` at 12 are given in Table 12.2
+beside the measured values, which the first full flow run provides.
+
+.. table:: Table 12.2 Estimated and measured sizes at ENTRIES 12
 
    ========================================  ==============  ==================
    Unit                                      Estimate        Measured
    ========================================  ==============  ==================
-   register-file entry, cells per tile       600             not yet measured
-   ``xlu_tile``, cells                       24,000          not yet measured
-   ``xlu_tile``, cell area                   3,321 um2       not yet measured
-   ``xlu_tile``, side at 52% utilization     80 um           not yet measured
+   register-file entry, cells per tile       575             not yet measured
+   ``xlu_tile``, cells                       22,500          not yet measured
+   ``xlu_tile``, cell area                   3,385 um2       not yet measured
+   ``xlu_tile``, side at 52% utilization     81 um           not yet measured
    ``xlu_top``, own cells                    11,000          not yet measured
-   unit, cells                               395,000         not yet measured
-   ``ENTRIES``                               8               not yet measured
+   unit, cells                               371,000         not yet measured
    ========================================  ==============  ==================
