@@ -24,6 +24,22 @@ name = "shift"
 sdc  = ["constraints/xlu_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port drivers, loads and shift budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift at 100 MHz: ports get 4.4 ns of the 10 ns cycle each way
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -32,7 +32,23 @@ sdc  = ["constraints/xlu_top_shift.sdc"]
 name = "xlu_tile"
 lef  = "build/xlu_tile/views/xlu_tile.lef"
 gds  = "build/xlu_tile/6_final.gds"
-lib  = { slow = "build/xlu_tile/views/xlu_tile_SS.lib", typical = "build/xlu_tile/views/xlu_tile_TT.lib", fast = "build/xlu_tile/views/xlu_tile_FF.lib" }
+lib  = { slow = "build/xlu_tile/views/xlu_tile_ss.lib", typical = "build/xlu_tile/views/xlu_tile_tt.lib", fast = "build/xlu_tile/views/xlu_tile_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Port drivers, loads and shift budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift at 100 MHz: ports get 4.0 ns of the 10 ns cycle each way
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
 # Scan

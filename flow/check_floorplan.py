@@ -1,0 +1,467 @@
+# ============================================================================
+# check_floorplan.py
+# Floorplan and scan targets of the placed tile and top
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+TILE_UTILIZATION_PCT = 52.0
+UTILIZATION_SPAN_PCT = 1.0
+TILE_TOP_LAYER = "M5"
+TOP_TOP_LAYER = "M7"
+CHAINS_PER_TILE = 4
+TILES = 16
+
+# frame edge of each tile port, from the tile pin budget of the plan; the
+# down-sweep hops, tile_index and the scan ports may sit on any edge
+TILE_EDGES = [
+    (r"clk$", "east"),
+    (r"(net3|net10|tree_up4|tree_pair)_(in|out)\b", "east"),
+    (r"(net4|net9|tree_up8)_(in|out)\b", "west"),
+    (r"(ctl_\w+|reset|scan_en|test_mode)\b", "west"),
+    (r"(net5|net8|tree_up16)_(in|out)\b", "south"),
+    (r"(net6|tree_up32)_(in|out)\b", "north"),
+    (r"(opnd_data|res_data|res_mask|red_total)\b", "north"),
+]
+
+SETUP_VALUE = re.compile(r"^\s*set\s+(\w+)\s+(\S+)", re.M)
+SIGNAL_LAYERS = re.compile(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)")
+
+
+class Findings:
+    def __init__(self):
+        self.violations = []
+        self.notes = []
+
+    def fail(self, text):
+        self.violations.append(text)
+
+    def note(self, text):
+        self.notes.append(text)
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"check_floorplan: settings {path} not found")
+    with open(path) as handle:
+        return dict(SETUP_VALUE.findall(handle.read()))
+
+
+def signal_top_layer(path):
+    with open(path) as handle:
+        found = SIGNAL_LAYERS.findall(handle.read())
+    if not found:
+        raise SystemExit(f"check_floorplan: no set_routing_layers -signal in {path}")
+    return {top for _, top in found}
+
+
+def read_block(path, lefs):
+    if not os.path.exists(path):
+        raise SystemExit(f"check_floorplan: {path} not found")
+    db = odb.dbDatabase.create()
+    if path.endswith(".def"):
+        for lef in lefs:
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), path)
+    else:
+        odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise SystemExit(f"check_floorplan: {path} holds no design")
+    return db, chip.getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def layer_number(tech, name):
+    return tech.findLayer(name).getRoutingLevel()
+
+
+def pin_edge(bterm, die):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            if box.yMax() >= die.yMax():
+                return "north", box
+            if box.yMin() <= die.yMin():
+                return "south", box
+            if box.xMin() <= die.xMin():
+                return "west", box
+            if box.xMax() >= die.xMax():
+                return "east", box
+            return "inside", box
+    return "unplaced", None
+
+
+def pin_layers(bterm):
+    return {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+
+
+def signal_wire_layers(block):
+    layers = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode == odb.dbWireDecoder.PATH or opcode == odb.dbWireDecoder.JUNCTION:
+                layers.add(decoder.getLayer().getName())
+    return layers
+
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+def check_tile(block, tech, settings, findings):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+
+    # utilization and squareness
+    cell_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() == "CORE_SPACER":
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    utilization = 100.0 * cell_area / (core.dx() * core.dy())
+    findings.note(f"tile utilization {utilization:.1f}%")
+    if abs(utilization - TILE_UTILIZATION_PCT) > UTILIZATION_SPAN_PCT:
+        findings.fail(f"tile utilization {utilization:.1f}% is outside "
+                      f"{TILE_UTILIZATION_PCT:.0f} +- {UTILIZATION_SPAN_PCT:.0f}%")
+    if abs(float(settings.get("utilization", "0")) * 100 - TILE_UTILIZATION_PCT) > 1e-6:
+        findings.fail(f"tile flow utilization setting {settings.get('utilization')} is not 0.52")
+    if die.dx() != die.dy() or core.dx() != core.dy():
+        findings.fail(f"tile is not square: die {microns(block, die.dx()):.3f} x "
+                      f"{microns(block, die.dy()):.3f}, core {microns(block, core.dx()):.3f} x "
+                      f"{microns(block, core.dy()):.3f} um")
+
+    # pin sides and layers
+    top_level = layer_number(tech, TILE_TOP_LAYER)
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge, box = pin_edge(bterm, die)
+        if edge in ("unplaced", "inside"):
+            findings.fail(f"tile pin {name} is {edge}")
+            continue
+        for pattern, wanted in TILE_EDGES:
+            if re.match(pattern, name):
+                if edge != wanted:
+                    findings.fail(f"tile pin {name} is on frame {edge}, the plan puts it on {wanted}")
+                break
+        for layer in pin_layers(bterm):
+            if layer_number(tech, layer) > top_level:
+                findings.fail(f"tile pin {name} is on {layer}, above {TILE_TOP_LAYER}")
+
+    clock = block.findBTerm("clk")
+    if clock is not None:
+        edge, box = pin_edge(clock, die)
+        middle = (die.yMin() + die.yMax()) / 2
+        offset = microns(block, abs((box.yMin() + box.yMax()) / 2 - middle)) if box else 0
+        if offset > 1.0:
+            findings.fail(f"tile clk sits {offset:.2f} um from the middle of frame east")
+
+    for layer in signal_wire_layers(block):
+        if layer_number(tech, layer) > top_level:
+            findings.fail(f"tile signal wiring on {layer}, above {TILE_TOP_LAYER}")
+
+    check_chains(block, findings)
+
+
+def chain_successors(net):
+    """Next hops of a chain: scan inputs, buffers and inverters, chain outputs."""
+    hops = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if pin == "SI" or re.match(r"(BUF|INV|HB|DLL)", master):
+            hops.append(iterm)
+    return hops
+
+
+def check_chains(block, findings):
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+    inputs = sorted((b for b in block.getBTerms() if b.getName().startswith("scan_in")), key=lambda b: b.getName())
+    stitched = [b for b in inputs if b.getNet() is not None and chain_successors(b.getNet())]
+    if not stitched:
+        findings.note(f"scan chains not stitched yet ({len(scan_flops)} scan flops, "
+                      f"scan_in drives nothing): chain count not judged")
+        return
+    if len(inputs) != CHAINS_PER_TILE:
+        findings.fail(f"tile has {len(inputs)} scan inputs, {CHAINS_PER_TILE} chains expected")
+    on_chain = set()
+    complete = 0
+    for bterm in inputs:
+        net = bterm.getNet()
+        length = 0
+        ended = False
+        seen = set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
+            if any(b.getName().startswith("scan_out") for b in net.getBTerms()) and length > 0:
+                ended = True
+                break
+            hops = chain_successors(net)
+            if len(hops) != 1:
+                break
+            inst = hops[0].getInst()
+            if hops[0].getMTerm().getName() == "SI":
+                on_chain.add(inst.getName())
+                length += 1
+                output = inst.findITerm("QN") or inst.findITerm("Q")
+            else:
+                output = next((i for i in inst.getITerms() if i.isOutputSignal()), None)
+            net = output.getNet() if output is not None else None
+        if ended:
+            complete += 1
+            findings.note(f"chain from {bterm.getName()}: {length} flops")
+        else:
+            findings.fail(f"chain from {bterm.getName()} breaks after {length} flops")
+    if complete != CHAINS_PER_TILE:
+        findings.fail(f"tile has {complete} complete scan chains, {CHAINS_PER_TILE} expected")
+    left_out = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
+    if left_out:
+        findings.fail(f"{len(left_out)} scan flops lie on no chain, e.g. {left_out[:3]}")
+
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+def tile_position(inst):
+    position = 0
+    for bit in range(4):
+        iterm = inst.findITerm(f"tile_index[{bit}]")
+        net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            return None
+        level = None
+        for other in net.getITerms():
+            if other.isOutputSignal():
+                master = other.getInst().getMaster().getName()
+                if master.startswith("TIEHI"):
+                    level = 1
+                elif master.startswith("TIELO"):
+                    level = 0
+        if level is None:
+            return None
+        position |= level << bit
+    return position
+
+
+def overlaps(box, low_x, low_y, high_x, high_y):
+    return box.xMin() < high_x and box.xMax() > low_x and box.yMin() < high_y and box.yMax() > low_y
+
+
+def check_top(block, tech, settings, findings):
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    channel = float(settings["channel_width"])
+    strip = float(settings["strip_width"])
+    margin = float(settings["edge_margin"])
+    halo = round(float(settings["tile_halo"]) * dbu)
+
+    # tiles, positions and orientations
+    tiles = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        position = tile_position(inst)
+        if position is None:
+            findings.fail(f"{inst.getName()} has no tied tile_index")
+            continue
+        if position in tiles:
+            findings.fail(f"tile position {position} is taken twice")
+        tiles[position] = inst
+        if not inst.isPlaced():
+            findings.fail(f"tile {position} ({inst.getName()}) is not placed")
+    if len(tiles) != TILES:
+        findings.fail(f"{len(tiles)} tiles found, {TILES} expected")
+        return
+    for position, inst in sorted(tiles.items()):
+        column, row = position & 3, position >> 2
+        wanted = ["R0", "MY", "MX", "R180"][(column % 2) + 2 * (row % 2)]
+        if inst.getOrient() != wanted:
+            findings.fail(f"tile {position} (column {column}, row {row}) is {inst.getOrient()}, "
+                          f"the plan wants {wanted}")
+
+    boxes = {position: inst.getBBox() for position, inst in tiles.items()}
+    for position, box in boxes.items():
+        column, row = position & 3, position >> 2
+        if box.xMin() != boxes[column].xMin():
+            findings.fail(f"tile {position} is out of line with column {column}")
+        if box.yMin() != boxes[4 * row].yMin():
+            findings.fail(f"tile {position} is out of line with row {row}")
+
+    # channels, strip and margins
+    for column in range(1, 4):
+        gap = microns(block, boxes[column].xMin() - boxes[column - 1].xMax())
+        findings.note(f"channel between columns {column - 1} and {column}: {gap:.3f} um")
+        if not 0 < gap <= channel:
+            findings.fail(f"channel between columns {column - 1} and {column} is {gap:.3f} um, "
+                          f"more than {channel} um or closed")
+        if boxes[column].xMin() <= boxes[column - 1].xMin():
+            findings.fail(f"column {column} is not east of column {column - 1}")
+    for row in range(1, 4):
+        gap = microns(block, boxes[4 * (row - 1)].yMin() - boxes[4 * row].yMax())
+        findings.note(f"channel between rows {row - 1} and {row}: {gap:.3f} um")
+        if not 0 < gap <= channel:
+            findings.fail(f"channel between rows {row - 1} and {row} is {gap:.3f} um, "
+                          f"more than {channel} um or closed, or row {row} is not south of row {row - 1}")
+    west = microns(block, boxes[0].xMin() - die.xMin())
+    north = microns(block, die.yMax() - boxes[0].yMax())
+    east = microns(block, die.xMax() - boxes[3].xMax())
+    south = microns(block, boxes[12].yMin() - die.yMin())
+    findings.note(f"strip {west:.3f} um, margins north {north:.3f}, east {east:.3f}, south {south:.3f} um")
+    if not strip <= west < strip + 1.0:
+        findings.fail(f"west strip is {west:.3f} um, the plan gives {strip} um")
+    for name, value in (("north", north), ("east", east), ("south", south)):
+        if not margin <= value < margin + 2.5:
+            findings.fail(f"{name} margin is {value:.3f} um, the plan gives {margin} um")
+
+    # keep-outs: a blockage over each tile and its halo, and no cell inside
+    blockages = [b.getBBox() for b in block.getBlockages()]
+    for position, box in boxes.items():
+        covered = any(b.xMin() <= box.xMin() - halo and b.yMin() <= box.yMin() - halo
+                      and b.xMax() >= box.xMax() + halo and b.yMax() >= box.yMax() + halo
+                      for b in blockages)
+        if not covered:
+            findings.fail(f"tile {position} has no placement blockage over it and its halo")
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        for position, box in boxes.items():
+            if overlaps(cell, box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo):
+                intruders.append(f"{inst.getName()} in tile {position}")
+                break
+    if intruders:
+        findings.fail(f"{len(intruders)} cells inside a tile keep-out, e.g. {intruders[:3]}")
+
+    # pin sides and layers
+    top_level = layer_number(tech, TOP_TOP_LAYER)
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge, box = pin_edge(bterm, die)
+        wanted = "north" if name.startswith("opnd_") else "south" if name.startswith("res_") else "west"
+        if edge != wanted:
+            findings.fail(f"top pin {name} is {edge}, the plan puts it {wanted}")
+            continue
+        lane = re.match(r"(opnd_data|res_data|res_mask)\[(\d+)\]", name)
+        if lane:
+            position = int(lane.group(2)) // (128 if lane.group(1) != "res_mask" else 4)
+            column_box = boxes[position & 3]
+            centre = (box.xMin() + box.xMax()) / 2
+            if not column_box.xMin() - halo <= centre <= column_box.xMax() + halo:
+                findings.fail(f"top pin {name} is not above column {position & 3}")
+        for layer in pin_layers(bterm):
+            if layer_number(tech, layer) > top_level:
+                findings.fail(f"top pin {name} is on {layer}, above {TOP_TOP_LAYER}")
+    clock = block.findBTerm("clk")
+    edge, box = pin_edge(clock, die)
+    offset = microns(block, abs((box.yMin() + box.yMax()) / 2 - (die.yMin() + die.yMax()) / 2))
+    if edge != "west" or offset > 2.0:
+        findings.fail(f"top clk is on {edge}, {offset:.2f} um from the middle of the west edge")
+
+    # the tile abstract ends at M5
+    master = tiles[0].getMaster()
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if mterm.getSigType() not in ("POWER", "GROUND") and layer is not None \
+                        and layer_number(tech, layer.getName()) > layer_number(tech, TILE_TOP_LAYER):
+                    findings.fail(f"tile abstract pin {mterm.getName()} is on {layer.getName()}")
+    if master.getWidth() != master.getHeight():
+        findings.fail("tile abstract is not square")
+
+    for layer in signal_wire_layers(block):
+        if layer_number(tech, layer) > top_level:
+            findings.fail(f"top signal wiring on {layer}, above {TOP_TOP_LAYER}")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed tile and top to the floorplan targets.")
+    parser.add_argument("--top", help="placed top, .odb or .def")
+    parser.add_argument("--tile", help="placed tile, .odb or .def")
+    parser.add_argument("--lef", action="append", default=[], help="LEF for a .def, technology first")
+    parser.add_argument("--root", default=".", help="project root holding flow/")
+    arguments = parser.parse_args()
+    if not arguments.top and not arguments.tile:
+        parser.error("give --top, --tile or both")
+
+    findings = Findings()
+    root = arguments.root
+
+    # the flow's own settings
+    tile_layers = signal_top_layer(os.path.join(root, "flow/xlu_tile/place.tcl"))
+    top_layers = signal_top_layer(os.path.join(root, "flow/xlu_top/place.tcl"))
+    if tile_layers != {TILE_TOP_LAYER}:
+        findings.fail(f"tile flow routes signals up to {sorted(tile_layers)}, not {TILE_TOP_LAYER}")
+    if top_layers != {TOP_TOP_LAYER}:
+        findings.fail(f"top flow routes signals up to {sorted(top_layers)}, not {TOP_TOP_LAYER}")
+
+    if arguments.tile:
+        settings = read_settings(os.path.join(root, "flow/xlu_tile/setup.tcl"))
+        db, block = read_block(arguments.tile, arguments.lef)
+        check_tile(block, db.getTech(), settings, findings)
+    if arguments.top:
+        settings = read_settings(os.path.join(root, "flow/xlu_top/setup.tcl"))
+        if float(settings.get("channel_width", "99")) > 12.0:
+            findings.fail(f"top flow channel width {settings.get('channel_width')} um is over 12 um")
+        db, block = read_block(arguments.top, arguments.lef)
+        check_top(block, db.getTech(), settings, findings)
+
+    for text in findings.notes:
+        print(f"note: {text}")
+    for text in findings.violations:
+        print(f"VIOLATION: {text}")
+    levels = " and ".join(level for level in ("top", "tile") if getattr(arguments, level))
+    if findings.violations:
+        print(f"check_floorplan: FAIL, {len(findings.violations)} violations ({levels})")
+        return 1
+    print(f"check_floorplan: PASS ({levels})")
+    return 0
+
+
+# openroad -python ignores sys.exit, so the status leaves through os._exit.
+try:
+    status = main()
+except SystemExit as stop:
+    if stop.code not in (None, 0) and not isinstance(stop.code, int):
+        print(stop.code)
+    status = stop.code if isinstance(stop.code, int) else 2
+except Exception as error:
+    print(f"check_floorplan: could not run: {error}")
+    status = 2
+sys.stdout.flush()
+os._exit(status)

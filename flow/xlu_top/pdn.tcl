@@ -1,0 +1,97 @@
+# ============================================================================
+# pdn.tcl
+# Unit supply on M8 and M9 with stacks to tiles and rails
+# ============================================================================
+
+source flow/lib/stage.tcl
+load_stage 2_2_pins
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, and the grid checks and drop
+# analysis stop on that (PSM-0021), so the extraction rules' values are set.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# ----------------------------------------------------------------------------
+# Strap positions from the array
+# ----------------------------------------------------------------------------
+
+set columns {}
+set rows    {}
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst tile_position] ne "NULL"} {
+    set tile_box [$inst getBBox]
+    lappend columns [$tile_box xMin]
+    lappend rows    [$tile_box yMin]
+  }
+}
+set columns [lsort -integer -unique $columns]
+set rows    [lsort -integer -unique $rows]
+set tile_width  [ord::dbu_to_microns [$tile_box getDX]]
+set tile_height [ord::dbu_to_microns [$tile_box getDY]]
+set pitch_x [expr {[ord::dbu_to_microns [expr {[lindex $columns end] - [lindex $columns 0]}]] / ([llength $columns] - 1)}]
+set pitch_y [expr {[ord::dbu_to_microns [expr {[lindex $rows end] - [lindex $rows 0]}]] / ([llength $rows] - 1)}]
+set pair    [expr {2 * $upper_width + $upper_spacing}]
+
+# M9 runs north to south with one pair in the middle of every channel
+# between columns, where the rails of the channel rows meet it, and more
+# pairs over the tiles at the same pitch.
+set m9_pitch  [expr {$pitch_x / $straps_per_pitch}]
+set m9_centre [expr {[ord::dbu_to_microns [lindex $columns 0]] + $tile_width + ($pitch_x - $tile_width) / 2}]
+set m9_offset [expr {fmod($m9_centre - $pair / 2, $m9_pitch)}]
+
+# M8 runs east to west over each tile only, in pairs placed evenly about
+# the tile's middle so that every orientation gets the same grid, and
+# crosses every M5 strap of the tile.
+set m8_pitch  [expr {$pitch_y / $straps_per_pitch}]
+set m8_offset [expr {$tile_height / 2 - ($straps_per_pitch - 1) * $m8_pitch / 2 - $pair / 2}]
+
+# ----------------------------------------------------------------------------
+# Grid of the strip, channels and margins
+# ----------------------------------------------------------------------------
+
+# Stacks use a cut pitch of 0.114 um, because pdngen's default arrays break
+# the V6 and V8 spacing rules.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $stack_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# The tiles' M5 straps are their supply pins. M8 lands on them through
+# stacks across M6 and M7, and M9 crosses M8 above.
+define_pdn_grid -name tiles -macro -cells xlu_tile -orient {R0 MY MX R180} \
+  -halo [list $tile_halo $tile_halo $tile_halo $tile_halo] -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M8 -width $upper_width -spacing $upper_spacing \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_floorplan
+report_stage 2_floorplan 0

@@ -1,0 +1,52 @@
+# ============================================================================
+# place.tcl
+# Placement of the top's own cells around the tiles
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+read_liberty $::env(TILE_LIB)
+load_stage 2_floorplan
+read_constraints
+set_dont_use $dont_use_cells
+
+# The tiles own M1 to M5 under their outlines; the top routes to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports leaves out inputs under case analysis, and the test controls
+# switch between modes, so they get their buffers by hand.
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The floorplan's blockages over the tiles and their halos keep every cell
+# in the strip, the channels and the margins.
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+save_stage 3_1_gpl
+report_stage 3_1_gpl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and detailed placement
+# ----------------------------------------------------------------------------
+
+repair_design
+global_connect
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,78 @@
+# ============================================================================
+# setup.tcl
+# Unit top settings by stage of the flow
+# ============================================================================
+
+set design_name  xlu_top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The tile is hardened apart and placed from its views. Synthesis reads a
+# port-only copy of its module marked as a black box, which make cuts from
+# the tile's RTL, so its instances stay unresolved cells.
+set rtl_files {
+  rtl/xlu_pkg.sv
+  rtl/xlu_op_pkg.sv
+  rtl/xlu_clock_gate.sv
+  rtl/xlu_sync.sv
+  rtl/xlu_reset_sync.sv
+  rtl/xlu_apb_regs.sv
+  rtl/xlu_config_apb.sv
+  rtl/xlu_config_core.sv
+  rtl/xlu_status.sv
+  rtl/xlu_op_decode.sv
+  rtl/xlu_op_queue.sv
+  rtl/xlu_select_expand.sv
+  rtl/xlu_result_track.sv
+  rtl/xlu_combiner.sv
+  rtl/xlu_stage_bank.sv
+  rtl/xlu_reduce_return.sv
+  build/xlu_top/xlu_tile_stub.sv
+  rtl/xlu_top.sv
+}
+
+set clock_period_ps  889
+set slvt_limit_pct   32
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set array_columns    4
+set array_rows       4
+set strip_width      30.0
+set channel_width    12.0
+set edge_margin      12.0
+set tile_halo        1.08
+set core_inset       1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set north_layer      M7
+set south_layer      M7
+set west_layer       M6
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set upper_width      1.6
+set upper_spacing    1.6
+set stack_cut_pitch  0.114
+set straps_per_pitch 4
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set port_buffer      BUFx2_ASAP7_75t_L
+set thread_count     4

@@ -1,0 +1,87 @@
+# ============================================================================
+# top.mk
+# Build of the unit top from RTL to placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Top paths
+# ----------------------------------------------------------------------------
+
+TOP          := build/xlu_top
+TOP_SDC      ?= constraints/xlu_top_func.sdc
+TILE_LEF     ?= $(TILE)/views/xlu_tile.lef
+TILE_LIB     ?= $(TILE)/views/xlu_tile_ss.lib
+
+TOP_LIBRARY  := $(LIB_LIBRARY) flow/lib/stage.tcl flow/xlu_top/setup.tcl flow/xlu_top/clock.tcl
+TOP_RUN       = DESIGN=xlu_top SDC_FILE=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+                $(OPENROAD) -no_init -exit -threads 4
+
+# The tile's stamp and run macros serve the top with its own folders.
+$(TOP)/%: STAMPS   := $(TOP)/stamps
+$(TOP)/%: LOGS     := $(TOP)/logs
+$(TOP)/%: TILE_SDC := $(TOP_SDC)
+
+.PHONY: top-synth top-floorplan top-place top-check
+
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+
+top-synth: $(TOP)/1_synth.v
+
+# tile ports only, as a black box
+$(TOP)/xlu_tile_stub.sv: rtl/xlu_tile.sv
+	@mkdir -p $(@D)
+	{ echo "(* blackbox *)"; \
+	  awk '/^module xlu_tile/ { keep = 1 } keep { print } keep && /^\);/ { exit }' $<; \
+	  echo "endmodule"; } > $@
+
+$(TOP)/stamps/synth.sha: $(TOP)/xlu_tile_stub.sv FORCE
+	$(call stamp,$@,flow/lib/synth.tcl $(LIB_LIBRARY) flow/xlu_top/setup.tcl $< rtl/*.sv)
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth.sha | $(UNPACKED)
+	$(call run,1_synth,DESIGN=xlu_top $(YOSYS) -c flow/lib/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Top floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+
+top-floorplan: $(TOP)/2_floorplan.odb
+
+$(TOP)/stamps/floorplan.sha: $(TOP)/1_synth.v FORCE
+	$(call stamp,$@,$< $(TILE_LEF) $(TOP_LIBRARY) flow/xlu_top/floorplan.tcl)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/stamps/floorplan.sha
+	$(call run,2_1_floorplan,$(TOP_RUN) flow/xlu_top/floorplan.tcl)
+
+$(TOP)/stamps/pins.sha: $(TOP)/2_1_floorplan.odb FORCE
+	$(call stamp,$@,$< $(TOP_LIBRARY) flow/xlu_top/pins.tcl)
+
+$(TOP)/2_2_pins.odb: $(TOP)/stamps/pins.sha
+	$(call run,2_2_pins,$(TOP_RUN) flow/xlu_top/pins.tcl)
+
+$(TOP)/stamps/pdn.sha: $(TOP)/2_2_pins.odb FORCE
+	$(call stamp,$@,$< $(TOP_LIBRARY) flow/xlu_top/pdn.tcl)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/pdn.sha
+	$(call run,2_3_pdn,$(TOP_RUN) flow/xlu_top/pdn.tcl)
+
+# ----------------------------------------------------------------------------
+# Top placement
+# ----------------------------------------------------------------------------
+
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/stamps/place.sha: $(TOP)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(TILE_LIB) $(TOP_LIBRARY) flow/xlu_top/place.tcl $(TOP_SDC))
+
+$(TOP)/3_place.odb: $(TOP)/stamps/place.sha
+	$(call run,3_place,$(TOP_RUN) flow/xlu_top/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+top-check: $(TOP)/3_place.odb $(TILE)/3_place.odb
+	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py \
+	  --top $(TOP)/3_place.odb --tile $(TILE)/3_place.odb
