@@ -53,6 +53,7 @@
     "top": "xlu_tb",
     "files": [
       "tb/xlu_tb_ref_pkg.sv",
+      "tb/xlu_tb_stimulus_pkg.sv",
       "tb/xlu_tb.sv"
     ],
     "inc": [],
@@ -69,12 +70,15 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=cases"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/xlu_model.py",
-  "macros": ["xlu_tile"],
+  "macros": [
+    "xlu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

@@ -41,6 +41,7 @@
       "rtl/xlu_apb_regs.sv",
       "rtl/xlu_top.sv",
       "tb/xlu_tb_ref_pkg.sv",
+      "tb/xlu_tb_stimulus_pkg.sv",
       "tb/xlu_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=cases"
     ]
   },
   "spec": "doc/spec.rst",

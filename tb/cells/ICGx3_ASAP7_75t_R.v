@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx3_ASAP7_75t_R.v
+// Behavioural clock gate standing for the kit cell in own simulations
+// ============================================================================
+
+module ICGx3_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
