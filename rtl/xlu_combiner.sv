@@ -12,8 +12,8 @@ module xlu_combiner
   output logic [31:0] result
 );
 
-  localparam int WIDTH  = 32;
-  localparam int LEVELS = 5;
+  localparam int WIDTH         = 32;
+  localparam int PREFIX_LEVELS = 5;
 
   // ==========================================================================
   // Decode
@@ -53,23 +53,25 @@ module xlu_combiner
   // Kogge-Stone carry network
   // ==========================================================================
 
-  logic [LEVELS:0][WIDTH-1:0] group_generate;
-  logic [LEVELS:0][WIDTH-1:0] group_propagate;
-  logic [WIDTH:0]             carry;
+  // The network runs on transmit (a or b) instead of propagate, so the
+  // operand inversion is the only XOR ahead of it. The sum forms its own.
+  logic [PREFIX_LEVELS:0][WIDTH-1:0] group_generate;
+  logic [PREFIX_LEVELS:0][WIDTH-1:0] group_transmit;
+  logic [WIDTH:0]                    carry;
 
-  assign group_generate[0]  = operand_left & operand_right;
-  assign group_propagate[0] = operand_left ^ operand_right;
+  assign group_generate[0] = operand_left & operand_right;
+  assign group_transmit[0] = operand_left | operand_right;
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+  for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
 
     for (genvar i = 0; i < WIDTH; i++) begin : g_bit
       if (i >= SPAN) begin : g_merge
-        assign group_generate[level+1][i]  = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][i-SPAN]);
-        assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][i-SPAN];
+        assign group_generate[level+1][i] = group_generate[level][i] | (group_transmit[level][i] & group_generate[level][i-SPAN]);
+        assign group_transmit[level+1][i] = group_transmit[level][i] & group_transmit[level][i-SPAN];
       end else begin : g_pass
-        assign group_generate[level+1][i]  = group_generate[level][i];
-        assign group_propagate[level+1][i] = group_propagate[level][i];
+        assign group_generate[level+1][i] = group_generate[level][i];
+        assign group_transmit[level+1][i] = group_transmit[level][i];
       end
     end
   end
@@ -77,24 +79,8 @@ module xlu_combiner
   assign carry[0] = carry_in;
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_carry
-    assign carry[i+1] = group_generate[LEVELS][i] | (group_propagate[LEVELS][i] & carry_in);
+    assign carry[i+1] = group_generate[PREFIX_LEVELS][i] | (group_transmit[PREFIX_LEVELS][i] & carry_in);
   end
-
-  // ==========================================================================
-  // Sum and order
-  // ==========================================================================
-
-  // Equal magnitudes under one sign are equal values, so either side may be
-  // taken when the carry out reports equality.
-  logic [WIDTH-1:0] sum;
-  logic             both_negative_float;
-  logic             left_below;
-  logic             take_left;
-
-  assign sum                 = group_propagate[0] ^ carry[WIDTH-1:0];
-  assign both_negative_float = is_float && left[WIDTH-1] && right[WIDTH-1];
-  assign left_below          = !(carry[WIDTH] ^ both_negative_float);
-  assign take_left           = left_below ^ is_maximum;
 
   // ==========================================================================
   // NaN detection
@@ -112,15 +98,40 @@ module xlu_combiner
   // Select
   // ==========================================================================
 
+  // The carry out reports the left key at or above the right key. Both
+  // candidates are chosen ahead of it, so the carry drives only the final
+  // mux. Equal magnitudes under one sign are equal values, so either side
+  // may be taken on equality.
+  logic             both_negative_float;
+  logic             left_on_carry;
+  logic [WIDTH-1:0] sum;
+  logic [WIDTH-1:0] carry_choice;
+  logic [WIDTH-1:0] borrow_choice;
+
+  assign both_negative_float = is_float && left[WIDTH-1] && right[WIDTH-1];
+  assign left_on_carry       = is_maximum ^ both_negative_float;
+  assign sum                 = operand_left ^ operand_right ^ carry[WIDTH-1:0];
+
+  always_comb begin
+    if (float_nan) begin
+      carry_choice  = CANONICAL_NAN;
+      borrow_choice = CANONICAL_NAN;
+    end else if (left_on_carry) begin
+      carry_choice  = left;
+      borrow_choice = right;
+    end else begin
+      carry_choice  = right;
+      borrow_choice = left;
+    end
+  end
+
   always_comb begin
     if (is_add) begin
       result = sum;
-    end else if (float_nan) begin
-      result = CANONICAL_NAN;
-    end else if (take_left) begin
-      result = left;
+    end else if (carry[WIDTH]) begin
+      result = carry_choice;
     end else begin
-      result = right;
+      result = borrow_choice;
     end
   end
 

@@ -51,6 +51,11 @@ module xlu_op_queue
 
   typedef struct packed {
     logic [DEPTH:0] removed;
+    logic [2:0]     head;
+    logic [3:0]     count;
+    logic           dec_valid;
+    logic           dec_load;
+    logic           leave_one;
     logic           matched;
     logic           missing;
   } outcome_t;
@@ -59,13 +64,8 @@ module xlu_op_queue
   logic [DEPTH-1:0][3:0]  order_next;
   logic [DEPTH-1:0]       present;
   outcome_t [15:0]        outcome;
+  outcome_t               idle;
   outcome_t               chosen;
-  logic [DEPTH:0]         removed;
-  logic [2:0]             head_next;
-  logic [3:0]             count_kept;
-  logic [3:0]             count_more;
-  logic                   leave_none;
-  logic                   leave_one;
   logic                   dec_load;
   op_entry_t              head_op;
   op_entry_t              second_op;
@@ -116,10 +116,12 @@ module xlu_op_queue
   // Beat against the queue
   // ==========================================================================
 
-  // The outcome of a beat is settled from registers for each of the sixteen
-  // tags it can carry, so the beat tag, which arrives 315 ps into the cycle,
-  // only selects one of them. Tags are also kept in queue order for this,
-  // which takes the head rotation off the path.
+  // The beat tag arrives 315 ps into the cycle at the north-west corner, so
+  // the outcome of a beat, down to the next head, count and decode register
+  // control, is settled from registers for each of the sixteen tags it can
+  // carry. The tag only selects one outcome, and the beat valid picks it over
+  // the idle one. Tags are also kept in queue order, which takes the head
+  // rotation off the path.
   always_comb begin
     logic [DEPTH-1:0] older;
     logic [DEPTH-1:0] same;
@@ -127,6 +129,7 @@ module xlu_op_queue
     logic [DEPTH-1:0] first;
     logic [DEPTH-1:0] leaving;
     logic [DEPTH-1:0] span;
+    logic [DEPTH:0]   removed;
 
     for (int p = 0; p < DEPTH; p++) begin
       present[p] = (4'(p) < count);
@@ -152,26 +155,52 @@ module xlu_op_queue
       // leaving is a prefix, so it marks exactly one removal count
       for (int r = 0; r <= DEPTH; r++) begin
         if (r == 0) begin
-          outcome[v].removed[r] = ~leaving[0];
+          removed[r] = ~leaving[0];
         end else if (r == DEPTH) begin
-          outcome[v].removed[r] = leaving[DEPTH-1];
+          removed[r] = leaving[DEPTH-1];
         end else begin
-          outcome[v].removed[r] = leaving[r-1] & ~leaving[r];
+          removed[r] = leaving[r-1] & ~leaving[r];
         end
       end
+      outcome[v].removed = removed;
       outcome[v].matched = |(first & same);
       outcome[v].missing = stale[0];
+
+      // pointers after the removal
+      outcome[v].head  = '0;
+      outcome[v].count = '0;
+      for (int r = 0; r <= DEPTH; r++) begin
+        outcome[v].head  = outcome[v].head  | ({3{removed[r]}} & (head + 3'(r)));
+        outcome[v].count = outcome[v].count | ({4{removed[r]}} & (count - 4'(r)));
+      end
+
+      // decode register control
+      outcome[v].leave_one = removed[1];
+      outcome[v].dec_load  = removed[1] | (removed[0] & ~dec_valid);
+      if (removed[0]) begin
+        outcome[v].dec_valid = dec_valid | present[0];
+      end else if (removed[1]) begin
+        outcome[v].dec_valid = present[1];
+      end else begin
+        outcome[v].dec_valid = 1'b0;
+      end
     end
   end
 
-  assign chosen  = outcome[opnd_tag];
-  assign removed = beat ? chosen.removed : (DEPTH+1)'(1);
+  // nothing leaves without a beat
+  always_comb begin
+    idle           = '0;
+    idle.removed   = (DEPTH+1)'(1);
+    idle.head      = head;
+    idle.count     = count;
+    idle.dec_valid = dec_valid | present[0];
+    idle.dec_load  = ~dec_valid;
+  end
+
+  assign chosen = beat ? outcome[opnd_tag] : idle;
 
   // The head is decoded when dec holds it, so one tag compare decides.
   assign execute = beat & dec_valid & (dec.tag == opnd_tag) & ~dec.null_op;
-
-  assign leave_none = removed[0];
-  assign leave_one  = removed[1];
 
   // ==========================================================================
   // Pointers, queue order and last beat
@@ -182,20 +211,14 @@ module xlu_op_queue
   always_comb begin
     logic [3:0] moved;
 
-    head_next  = '0;
-    count_kept = '0;
-    count_more = '0;
     order_next = '0;
     for (int r = 0; r <= DEPTH; r++) begin
-      head_next  = head_next  | ({3{removed[r]}} & (head + 3'(r)));
-      count_kept = count_kept | ({4{removed[r]}} & (count - 4'(r)));
-      count_more = count_more | ({4{removed[r]}} & (count - 4'(r) + 4'd1));
       for (int p = 0; p < DEPTH; p++) begin
         moved = op_entry.tag;
         if ((p + r < DEPTH) && (4'(p + r) < count)) begin
           moved = position_tag[3'(p + r)];
         end
-        order_next[p] = order_next[p] | ({4{removed[r]}} & moved);
+        order_next[p] = order_next[p] | ({4{chosen.removed[r]}} & moved);
       end
     end
   end
@@ -206,8 +229,8 @@ module xlu_op_queue
       count <= '0;
       seen  <= 1'b0;
     end else begin
-      head  <= head_next;
-      count <= queued ? count_more : count_kept;
+      head  <= chosen.head;
+      count <= chosen.count + 4'(queued);
       if (beat) begin
         seen <= 1'b1;
       end
@@ -240,18 +263,14 @@ module xlu_op_queue
   assign head_op   = settle(slot[head]);
   assign second_op = settle(slot[head + 3'd1]);
 
-  assign dec_load = leave_one | (leave_none & ~dec_valid);
-  assign dec_next = leave_one ? second_op : head_op;
+  assign dec_load = chosen.dec_load;
+  assign dec_next = chosen.leave_one ? second_op : head_op;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dec_valid <= 1'b0;
-    end else if (leave_none) begin
-      dec_valid <= dec_valid | present[0];
-    end else if (leave_one) begin
-      dec_valid <= present[1];
     end else begin
-      dec_valid <= 1'b0;
+      dec_valid <= chosen.dec_valid;
     end
   end
 
@@ -274,8 +293,8 @@ module xlu_op_queue
   assign late_op      = arrival & late;
   assign bad_code     = queued & op_bad_code;
   assign bad_entry    = queued & op_bad_entry;
-  assign missing_beat = beat & chosen.missing;
-  assign undecoded    = beat & chosen.matched & (chosen.missing | ~dec_valid);
+  assign missing_beat = chosen.missing;
+  assign undecoded    = chosen.matched & (chosen.missing | ~dec_valid);
   assign orphan_beat  = beat & ~chosen.matched;
 
 endmodule

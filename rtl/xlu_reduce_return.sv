@@ -17,9 +17,9 @@ module xlu_reduce_return (
   output logic [31:0] red_data
 );
 
-  // the total leaves tile 15 in cycle 7
-  localparam int STAGES = 8;
-  localparam int TOTAL_STAGE = 6;
+  // tile 15 holds the total on red_total in cycle 8
+  localparam int STAGES      = 9;
+  localparam int TOTAL_STAGE = 7;
 
   typedef struct packed {
     logic [3:0]  tag;

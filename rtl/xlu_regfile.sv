@@ -18,11 +18,17 @@ module xlu_regfile
   input  logic [TILE_LANES-1:0]          write1_lanes,
   input  logic [TILE_LANES-1:0][31:0]    write1_data,
 
-  input  logic [3:0]                     read_a_entry,
+  input  logic [ENTRIES-1:0]             read_a_select,
+  input  logic                           read_a_write0,
+  input  logic                           read_a_write1,
   output logic [TILE_LANES-1:0][31:0]    read_a_data,
-  input  logic [3:0]                     read_b_entry,
+  input  logic [ENTRIES-1:0]             read_b_select,
+  input  logic                           read_b_write0,
+  input  logic                           read_b_write1,
   output logic [TILE_LANES-1:0][31:0]    read_b_data,
-  input  logic [3:0]                     read_c_entry,
+  input  logic [ENTRIES-1:0]             read_c_select,
+  input  logic                           read_c_write0,
+  input  logic                           read_c_write1,
   output logic [TILE_LANES-1:0][31:0]    read_c_data
 );
 
@@ -69,34 +75,36 @@ module xlu_regfile
   // Read ports with write bypass
   // ==========================================================================
 
-  logic [2:0][3:0]                     read_entry;
+  // Each read port takes its entry decoded and its write matches from a
+  // register, so no compare lies in the cycle that crosses to the stride-4
+  // partner.
+  logic [2:0][ENTRIES-1:0]             read_select;
+  logic [2:0]                          read_write0;
+  logic [2:0]                          read_write1;
   logic [2:0][TILE_LANES-1:0][31:0]    read_data;
 
-  assign read_entry = {read_c_entry, read_b_entry, read_a_entry};
+  assign read_select = {read_c_select, read_b_select, read_a_select};
+  assign read_write0 = {read_c_write0, read_b_write0, read_a_write0};
+  assign read_write1 = {read_c_write1, read_b_write1, read_a_write1};
 
   for (genvar p = 0; p < 3; p++) begin : g_read
 
     logic [TILE_LANES-1:0][31:0] array_value;
-    logic                        write0_match;
-    logic                        write1_match;
 
     always_comb begin
       array_value = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        array_value = array_value | (storage[e] & {(TILE_LANES * 32){read_entry[p] == 4'(e)}});
+        array_value = array_value | (storage[e] & {(TILE_LANES * 32){read_select[p][e]}});
       end
     end
 
-    assign write0_match = write0_enable && (write0_entry == read_entry[p]);
-    assign write1_match = write1_enable && (write1_entry == read_entry[p]);
-
-    // W1 data arrives late in the cycle, so its select is placed last.
+    // bypass ahead of the array
     for (genvar j = 0; j < TILE_LANES; j++) begin : g_lane
       always_comb begin
-        if (write1_match && write1_lanes[j] && !write0_match) begin
-          read_data[p][j] = write1_data[j];
-        end else if (write0_match) begin
+        if (read_write0[p]) begin
           read_data[p][j] = write0_data[j];
+        end else if (read_write1[p] && write1_lanes[j]) begin
+          read_data[p][j] = write1_data[j];
         end else begin
           read_data[p][j] = array_value[j];
         end

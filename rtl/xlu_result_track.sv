@@ -16,7 +16,7 @@ module xlu_result_track (
 );
 
   localparam int PERMUTE_STAGES = 7;
-  localparam int SCAN_STAGES    = 14;
+  localparam int SCAN_STAGES    = 15;
 
   logic [PERMUTE_STAGES-1:0]      permute_valid;
   logic [PERMUTE_STAGES-1:0][3:0] permute_tag;
@@ -72,7 +72,8 @@ module xlu_result_track (
   // Result port
   // ==========================================================================
 
-  // the scan wins a shared result cycle
+  // A permute whose beat follows a scan's by 8 cycles meets it here, and the
+  // scan wins the result cycle.
   assign conflict = permute_valid[PERMUTE_STAGES-1] & scan_valid[SCAN_STAGES-1];
   assign deliver  = permute_valid[PERMUTE_STAGES-1] | scan_valid[SCAN_STAGES-1];
 

@@ -10,7 +10,7 @@ module xlu_scan_slice
   input  logic                        test_mode,
   input  logic [3:0]                  tile_index,
 
-  input  logic [13:1]                 stage_valid,
+  input  logic [14:1]                 stage_valid,
   input  logic [TILE_LANES-1:0][31:0] source,
   input  logic [TILE_LANES-1:0]       mask,
   input  logic [2:0]                  combiner,
@@ -76,48 +76,63 @@ module xlu_scan_slice
   assign odd_tile    = tile_index[0];
 
   // ==========================================================================
-  // Cycle 1: identity for inactive lanes, up stride 1
+  // Cycle 1: identity for inactive lanes
   // ==========================================================================
 
   control_t control_1;
-  lanes_t   active;
-  lanes_t   up1_d;
-  control_t up1_control;
-  lanes_t   up1_q;
+  lanes_t   active_d;
+  control_t active_control;
+  lanes_t   active_q;
 
   assign control_1 = '{exclusive: exclusive, init: init, combiner: combiner};
 
   for (genvar j = 0; j < TILE_LANES; j++) begin : g_active
-    assign active[j] = mask[j] ? source[j] : identity(combiner);
+    assign active_d[j] = mask[j] ? source[j] : identity(combiner);
   end
 
+  xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_active_bank (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (stage_valid[1]),
+    .d         ({control_1, active_d}),
+    .q         ({active_control, active_q})
+  );
+
+  // ==========================================================================
+  // Cycle 2: up stride 1
+  // ==========================================================================
+
+  lanes_t   up1_d;
+  control_t up1_control;
+  lanes_t   up1_q;
+
   xlu_combiner u_up1_low (
-    .combiner (combiner),
-    .left     (active[0]),
-    .right    (active[1]),
+    .combiner (active_control.combiner),
+    .left     (active_q[0]),
+    .right    (active_q[1]),
     .result   (up1_d[1])
   );
 
   xlu_combiner u_up1_high (
-    .combiner (combiner),
-    .left     (active[2]),
-    .right    (active[3]),
+    .combiner (active_control.combiner),
+    .left     (active_q[2]),
+    .right    (active_q[3]),
     .result   (up1_d[3])
   );
 
-  assign up1_d[0] = active[0];
-  assign up1_d[2] = active[2];
+  assign up1_d[0] = active_q[0];
+  assign up1_d[2] = active_q[2];
 
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_up1_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[1]),
-    .d         ({control_1, up1_d}),
+    .enable    (stage_valid[2]),
+    .d         ({active_control, up1_d}),
     .q         ({up1_control, up1_q})
   );
 
   // ==========================================================================
-  // Cycle 2: up stride 2
+  // Cycle 3: up stride 2
   // ==========================================================================
 
   lanes_t   up2_d;
@@ -136,7 +151,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_up2_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[2]),
+    .enable    (stage_valid[3]),
     .d         ({up1_control, up2_d}),
     .q         ({up2_control, up2_q})
   );
@@ -144,7 +159,7 @@ module xlu_scan_slice
   assign tree_up4_out = up2_q[3];
 
   // ==========================================================================
-  // Cycles 3 to 6: up strides 4 to 32 across tiles
+  // Cycles 4 to 7: up strides 4 to 32 across tiles
   // ==========================================================================
 
   logic [31:0] up4_total;
@@ -165,7 +180,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_up4_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[3]),
+    .enable    (stage_valid[4]),
     .d         ({up2_control, up4_d}),
     .q         ({up4_control, up4_q})
   );
@@ -190,7 +205,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_up8_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[4]),
+    .enable    (stage_valid[5]),
     .d         ({up4_control, up8_d}),
     .q         ({up8_control, up8_q})
   );
@@ -215,7 +230,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_up16_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[5]),
+    .enable    (stage_valid[6]),
     .d         ({up8_control, up16_d}),
     .q         ({up16_control, up16_q})
   );
@@ -240,7 +255,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_up32_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[6]),
+    .enable    (stage_valid[7]),
     .d         ({up16_control, up32_d}),
     .q         ({up32_control, up32_q})
   );
@@ -249,7 +264,7 @@ module xlu_scan_slice
   assign tree_down16_out = up32_q[3];
 
   // ==========================================================================
-  // Cycle 7: down stride 16 from tile t-4
+  // Cycle 8: down stride 16 from tile t-4
   // ==========================================================================
 
   logic [31:0] down16_total;
@@ -270,7 +285,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_down16_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[7]),
+    .enable    (stage_valid[8]),
     .d         ({up32_control, down16_d}),
     .q         ({down16_control, down16_q})
   );
@@ -278,7 +293,7 @@ module xlu_scan_slice
   assign tree_down8_out = down16_q[3];
 
   // ==========================================================================
-  // Cycles 8 and 9: down stride 8 from tile t-2
+  // Cycles 9 and 10: down stride 8 from tile t-2
   // ==========================================================================
 
   control_t    wire8_control;
@@ -289,7 +304,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(HOLD_WIDTH)) u_wire8_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[8]),
+    .enable    (stage_valid[9]),
     .d         ({down16_control, down16_q, tree_down8_in}),
     .q         ({wire8_control, wire8_q, wire8_value})
   );
@@ -312,7 +327,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(STAGE_WIDTH)) u_down8_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[9]),
+    .enable    (stage_valid[10]),
     .d         ({wire8_control, down8_d}),
     .q         ({down8_control, down8_q})
   );
@@ -320,7 +335,7 @@ module xlu_scan_slice
   assign tree_down4_out = down8_q[3];
 
   // ==========================================================================
-  // Cycles 10 and 11: down stride 4 from tile t-1
+  // Cycles 11 and 12: down stride 4 from tile t-1
   // ==========================================================================
 
   control_t    wire4_control;
@@ -331,7 +346,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(HOLD_WIDTH)) u_wire4_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[10]),
+    .enable    (stage_valid[11]),
     .d         ({down8_control, down8_q, tree_down4_in}),
     .q         ({wire4_control, wire4_q, wire4_value})
   );
@@ -357,7 +372,7 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(HOLD_WIDTH)) u_down4_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[11]),
+    .enable    (stage_valid[12]),
     .d         ({wire4_control, down4_d, wire4_value}),
     .q         ({down4_control, down4_q, down4_prior})
   );
@@ -365,7 +380,7 @@ module xlu_scan_slice
   assign tree_pair_out = down4_q[3];
 
   // ==========================================================================
-  // Cycle 12: down stride 2, lane 4t-1 into lane 1
+  // Cycle 13: down stride 2, lane 4t-1 into lane 1
   // ==========================================================================
 
   logic [31:0] prior;
@@ -399,13 +414,13 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(HOLD_WIDTH)) u_down2_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[12]),
+    .enable    (stage_valid[13]),
     .d         ({down4_control, down2_d, prior}),
     .q         ({down2_control, down2_q, down2_prior})
   );
 
   // ==========================================================================
-  // Cycle 13: down stride 1 into lanes 0 and 2
+  // Cycle 14: down stride 1 into lanes 0 and 2
   // ==========================================================================
 
   lanes_t      down1_d;
@@ -433,13 +448,13 @@ module xlu_scan_slice
   xlu_stage_bank #(.WIDTH(HOLD_WIDTH)) u_down1_bank (
     .clk       (clk),
     .test_mode (test_mode),
-    .enable    (stage_valid[13]),
+    .enable    (stage_valid[14]),
     .d         ({down2_control, down1_d, down2_prior}),
     .q         ({down1_control, down1_q, down1_prior})
   );
 
   // ==========================================================================
-  // Cycle 14: exclusive select and initial values
+  // Cycle 15: exclusive select and initial values
   // ==========================================================================
 
   lanes_t prefix;

@@ -78,30 +78,47 @@ module xlu_tile
   // ==========================================================================
 
   typedef struct packed {
-    logic        exclusive;
-    logic        init;
-    logic [2:0]  combiner;
-    logic [3:0]  load_entry;
-    logic [3:0]  source;
-    logic [3:0]  merge;
-    logic        save_en;
-    logic [3:0]  save_entry;
-    logic [47:0] select;
-    logic [3:0]  partner_select;
-    logic [3:0]  fill;
-    logic [3:0]  mask;
+    logic               exclusive;
+    logic               init;
+    logic [2:0]         combiner;
+    logic [3:0]         load_entry;
+    logic [ENTRIES-1:0] source_select;
+    logic               source_write0;
+    logic               source_write1;
+    logic [3:0]         merge;
+    logic               save_en;
+    logic [3:0]         save_entry;
+    logic [47:0]        select;
+    logic [3:0]         partner_select;
+    logic [3:0]         fill;
+    logic [3:0]         mask;
   } capture_t;
 
-  capture_t capture_d;
-  capture_t captured;
-  lanes_t   beat;
+  capture_t           capture_d;
+  capture_t           captured;
+  lanes_t             beat;
+  logic [ENTRIES-1:0] source_select;
+  logic               source_write0;
+  logic               source_write1;
+  logic               save_due;
+  logic [3:0]         save_entry_due;
+
+  // source decode and write matches of cycle 1
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_source
+    assign source_select[e] = (ctl_source == 4'(e));
+  end
+
+  assign source_write0 = ctl_load_en && (ctl_load_entry == ctl_source);
+  assign source_write1 = save_due && (save_entry_due == ctl_source);
 
   assign capture_d = '{
     exclusive:      ctl_exclusive,
     init:           ctl_init,
     combiner:       ctl_combiner,
     load_entry:     ctl_load_entry,
-    source:         ctl_source,
+    source_select:  source_select,
+    source_write0:  source_write0,
+    source_write1:  source_write1,
     merge:          ctl_merge,
     save_en:        ctl_save_en,
     save_entry:     ctl_save_entry,
@@ -123,38 +140,45 @@ module xlu_tile
   // Pipeline control
   // ==========================================================================
 
-  logic        write0_enable;
-  logic [6:1]  network_valid;
-  logic [13:1] tree_valid;
-  logic        read_c_enable;
-  logic [3:0]  read_c_entry;
-  logic        result_enable;
-  logic        take_scan;
-  logic [3:0]  result_mask;
-  logic        write1_enable;
-  logic [3:0]  write1_entry;
+  logic               write0_enable;
+  logic [6:1]         network_valid;
+  logic [14:1]        tree_valid;
+  logic               read_c_enable;
+  logic [ENTRIES-1:0] read_c_select;
+  logic               read_c_write0;
+  logic               read_c_write1;
+  logic               result_enable;
+  logic               take_scan;
+  logic [3:0]         result_mask;
+  logic               write1_enable;
+  logic [3:0]         write1_entry;
 
   xlu_tile_control u_control (
-    .clk           (clk),
-    .reset         (reset),
-    .test_mode     (test_mode),
-    .ctl_valid     (ctl_valid),
-    .ctl_kind      (ctl_kind),
-    .ctl_load_en   (ctl_load_en),
-    .mask          (captured.mask),
-    .merge         (captured.merge),
-    .save_en       (captured.save_en),
-    .save_entry    (captured.save_entry),
-    .write0_enable (write0_enable),
-    .network_valid (network_valid),
-    .tree_valid    (tree_valid),
-    .read_c_enable (read_c_enable),
-    .read_c_entry  (read_c_entry),
-    .result_enable (result_enable),
-    .take_scan     (take_scan),
-    .result_mask   (result_mask),
-    .write1_enable (write1_enable),
-    .write1_entry  (write1_entry)
+    .clk            (clk),
+    .reset          (reset),
+    .test_mode      (test_mode),
+    .ctl_valid      (ctl_valid),
+    .ctl_kind       (ctl_kind),
+    .ctl_load_en    (ctl_load_en),
+    .ctl_load_entry (ctl_load_entry),
+    .mask           (captured.mask),
+    .merge          (captured.merge),
+    .save_en        (captured.save_en),
+    .save_entry     (captured.save_entry),
+    .write0_enable  (write0_enable),
+    .network_valid  (network_valid),
+    .tree_valid     (tree_valid),
+    .read_c_enable  (read_c_enable),
+    .read_c_select  (read_c_select),
+    .read_c_write0  (read_c_write0),
+    .read_c_write1  (read_c_write1),
+    .result_enable  (result_enable),
+    .take_scan      (take_scan),
+    .result_mask    (result_mask),
+    .write1_enable  (write1_enable),
+    .write1_entry   (write1_entry),
+    .save_due       (save_due),
+    .save_entry_due (save_entry_due)
   );
 
   // ==========================================================================
@@ -164,8 +188,9 @@ module xlu_tile
   lanes_t read_a_data;
   lanes_t read_b_data;
   lanes_t read_c_data;
-  lanes_t result_d;
 
+  // W1 writes from the result register one cycle after it loads, so no
+  // path runs from the level 10 exchange or the last scan stage into a read.
   xlu_regfile u_regfile (
     .clk           (clk),
     .test_mode     (test_mode),
@@ -174,13 +199,19 @@ module xlu_tile
     .write0_data   (beat),
     .write1_enable (write1_enable),
     .write1_entry  (write1_entry),
-    .write1_lanes  (result_mask),
-    .write1_data   (result_d),
-    .read_a_entry  (captured.source),
+    .write1_lanes  (res_mask),
+    .write1_data   (res_data),
+    .read_a_select (captured.source_select),
+    .read_a_write0 (captured.source_write0),
+    .read_a_write1 (captured.source_write1),
     .read_a_data   (read_a_data),
-    .read_b_entry  (captured.source),
+    .read_b_select (captured.source_select),
+    .read_b_write0 (captured.source_write0),
+    .read_b_write1 (captured.source_write1),
     .read_b_data   (read_b_data),
-    .read_c_entry  (read_c_entry),
+    .read_c_select (read_c_select),
+    .read_c_write0 (read_c_write0),
+    .read_c_write1 (read_c_write1),
     .read_c_data   (read_c_data)
   );
 
@@ -259,8 +290,10 @@ module xlu_tile
   );
 
   // ==========================================================================
-  // Result register and W1 data
+  // Result register
   // ==========================================================================
+
+  lanes_t result_d;
 
   for (genvar j = 0; j < TILE_LANES; j++) begin : g_result
     always_comb begin
