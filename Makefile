@@ -1,0 +1,169 @@
+# ============================================================================
+# Makefile
+# Build of the lane tile from RTL to placed views
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME    ?= $(error FLOW_HOME must point at the installed ORFS flow)
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+PYTHON_EXE   ?= python3
+TMPDIR       := /tmp
+export FLOW_HOME TMPDIR
+
+# ----------------------------------------------------------------------------
+# Tile paths
+# ----------------------------------------------------------------------------
+
+TILE         := build/xlu_tile
+STAMPS       := $(TILE)/stamps
+LOGS         := $(TILE)/logs
+TILE_SDC     ?= constraints/xlu_tile_func.sdc
+
+LIB_LIBRARY  := flow/lib/platform.tcl
+ODB_LIBRARY  := $(LIB_LIBRARY) flow/lib/stage.tcl flow/xlu_tile/setup.tcl flow/xlu_tile/clock.tcl
+
+PACKED_LIBS  := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib.gz)
+PACKED_LIBS  := $(filter-out %_250407.lib.gz,$(PACKED_LIBS))
+UNPACKED     := $(patsubst %.gz,$(TILE)/platform/%,$(notdir $(PACKED_LIBS)))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never on dates alone.
+# Each stamp holds the hashes of its inputs and is rewritten only on change.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(2); echo "sdc $(TILE_SDC)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# run STAGE, TOOL ARGUMENTS: log and time one tool session
+define run
+	@echo "== $(1)"
+	@/usr/bin/time -f "$(1) %e s %M KB" -o $(LOGS)/$(1).time env $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	@cat $(LOGS)/$(1).time
+endef
+
+OPENROAD_RUN  = DESIGN=xlu_tile SDC_FILE=$(TILE_SDC) $(OPENROAD) -no_init -exit -threads 4
+
+.PHONY: all FORCE tile-synth tile-floorplan tile-gpl tile-place tile-views tile-picture clean-tile
+FORCE:
+
+all: tile-views tile-picture
+
+# ----------------------------------------------------------------------------
+# Platform copies
+# ----------------------------------------------------------------------------
+
+$(TILE)/platform/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# ----------------------------------------------------------------------------
+# Tile synthesis
+# ----------------------------------------------------------------------------
+
+tile-synth: $(TILE)/1_synth.v
+
+# the tile's sources, in the order that its setup lists them
+TILE_RTL     := $(shell awk '/^set rtl_files/ { keep = 1; next } keep && /^}/ { keep = 0 } keep { print $$1 }' flow/xlu_tile/setup.tcl)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$@,flow/lib/synth.tcl $(LIB_LIBRARY) flow/xlu_tile/setup.tcl $(TILE_RTL))
+
+$(TILE)/1_synth.v: $(STAMPS)/synth.sha | $(UNPACKED)
+	$(call run,1_synth,DESIGN=xlu_tile $(YOSYS) -c flow/lib/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Tile floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+
+tile-floorplan: $(TILE)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(TILE)/1_synth.v FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/scan_swap.tcl flow/xlu_tile/floorplan.tcl)
+
+$(TILE)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run,2_1_floorplan,$(OPENROAD_RUN) flow/xlu_tile/floorplan.tcl)
+
+$(STAMPS)/pins.sha: $(TILE)/2_1_floorplan.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/pins.tcl)
+
+$(TILE)/2_2_pins.odb: $(STAMPS)/pins.sha
+	$(call run,2_2_pins,$(OPENROAD_RUN) flow/xlu_tile/pins.tcl)
+
+$(STAMPS)/pdn.sha: $(TILE)/2_2_pins.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/pdn.tcl)
+
+$(TILE)/2_floorplan.odb: $(STAMPS)/pdn.sha
+	$(call run,2_3_pdn,$(OPENROAD_RUN) flow/xlu_tile/pdn.tcl)
+
+# ----------------------------------------------------------------------------
+# Tile placement
+# ----------------------------------------------------------------------------
+
+tile-gpl: $(TILE)/3_1_gpl.odb
+
+$(STAMPS)/gpl.sha: $(TILE)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/place.tcl $(TILE_SDC))
+
+$(TILE)/3_1_gpl.odb: $(STAMPS)/gpl.sha
+	$(call run,3_1_gpl,PLACE_STEP=global $(OPENROAD_RUN) flow/xlu_tile/place.tcl)
+
+tile-place: $(TILE)/3_place.odb
+
+$(STAMPS)/dpl.sha: $(TILE)/3_1_gpl.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/place.tcl $(TILE_SDC))
+
+$(TILE)/3_place.odb: $(STAMPS)/dpl.sha
+	$(call run,3_2_dpl,PLACE_STEP=detail $(OPENROAD_RUN) flow/xlu_tile/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+
+VIEWS        := $(TILE)/views
+VIEW_CORNERS := ss tt ff
+
+tile-views: $(VIEWS)/xlu_tile.lef $(foreach c,$(VIEW_CORNERS),$(VIEWS)/xlu_tile_$(c).lib)
+
+$(STAMPS)/views.sha: $(TILE)/3_place.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/views.tcl $(TILE_SDC))
+
+$(VIEWS)/xlu_tile.lef: $(STAMPS)/views.sha
+	@mkdir -p $(@D)
+	$(call run,4_lef,VIEW=lef $(OPENROAD_RUN) flow/lib/views.tcl)
+
+# Each corner is written in a session of its own, so that no view takes
+# another corner's clock-to-output arcs.
+$(VIEWS)/xlu_tile_%.lib: $(STAMPS)/views.sha
+	@mkdir -p $(@D)
+	$(call run,4_lib_$*,VIEW=$* $(OPENROAD_RUN) flow/lib/views.tcl)
+
+# ----------------------------------------------------------------------------
+# Tile picture
+# ----------------------------------------------------------------------------
+
+tile-picture: $(TILE)/placed.png
+
+$(STAMPS)/picture.sha: $(TILE)/3_place.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/write_def.tcl flow/lib/picture.py)
+
+$(TILE)/placed.png: $(STAMPS)/picture.sha
+	$(call run,5_def,STAGE_DB=3_place $(OPENROAD_RUN) flow/lib/write_def.tcl)
+	$(call run,5_picture,$(PYTHON_EXE) flow/lib/picture.py $(TILE)/3_place.def $@)
+
+clean-tile:
+	rm -rf $(TILE)
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+-include flow/xlu_top/top.mk

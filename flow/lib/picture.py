@@ -1,0 +1,52 @@
+# ============================================================================
+# picture.py
+# Layout picture of a DEF with the ASAP7 cell views
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, png_file = sys.argv[1], sys.argv[2]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+# platform views, read in place
+lef_dir = os.path.join(platform, "lef")
+lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+for flavour in ("L", "R", "SL"):
+    lef_files.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"))
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lef_files
+config.read_lef_with_def = True
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+options.lefdef_config = config
+
+view = lay.LayoutView()
+view.load_layout(def_file, options, True)
+# layer colours by name: cell outlines, supply straps and tile pins
+colours = {"OUTLINE": 0x5070b0, "M5": 0xd04040, "M4.PIN": 0x20a040, "M5.PIN": 0xe0a000}
+layout = view.cellview(0).layout()
+view.clear_layers()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.name not in colours:
+        continue
+    node = lay.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.fill_color = colours[info.name]
+    node.frame_color = colours[info.name]
+    node.dither_pattern = 1 if info.name == "OUTLINE" else 0
+    view.insert_layer(view.end_layers(), node)
+
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 1600, 1600)

@@ -1,0 +1,69 @@
+# ============================================================================
+# setup.tcl
+# Lane tile settings by stage of the flow
+# ============================================================================
+
+set design_name  xlu_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set rtl_files {
+  rtl/xlu_pkg.sv
+  rtl/xlu_clock_gate.sv
+  rtl/xlu_stage_bank.sv
+  rtl/xlu_combiner.sv
+  rtl/xlu_regfile.sv
+  rtl/xlu_tile_control.sv
+  rtl/xlu_network_slice.sv
+  rtl/xlu_scan_slice.sv
+  rtl/xlu_tile.sv
+}
+
+set clock_period_ps  889
+set slvt_limit_pct   32
+
+# ABC times every input from zero and leaves out clock to Q, setup,
+# uncertainty and derates. At the 889 ps period it recovers area on the
+# adders behind the exchange ports, so it is given 600 ps, below which its
+# own critical path (about 740 ps) no longer moves.
+set abc_target_ps    600
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization      0.52
+set core_margin      1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers       [dict create east {M4 M2} west {M4 M2} south {M5 M3} north {M5 M3}]
+set pin_edge_keepout 1.08
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set strap_width      0.12
+set strap_spacing    0.072
+set strap_pitch      10.8
+set strap_offset     5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set thread_count     4
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set view_stage       3_place
