@@ -231,7 +231,7 @@ Tile t holds lanes 4t to 4t+3. Local lane j of tile t is lane 4t+j. Every
    ``scan_out``                   out     4      scan chain outputs (tied low in RTL)
    ``tile_index``                 in      4      position t, tied by the top
    ``opnd_data``                  in      128    beat lanes 4t to 4t+3, cycle 0
-   ``ctl_valid``                  in      1      cycle 0: execute the beat
+   ``ctl_valid``                  in      1      cycle 1: execute the beat, from the top's pairing register
    ``ctl_kind``                   in      2      0 permute, 1 scan, 2 reduction
    ``ctl_exclusive``              in      1      exclusive scan
    ``ctl_init``                   in      1      combine merge lanes as initial values (scan)
@@ -297,7 +297,8 @@ The top sets the selects as follows, with b the bit index of a level's stride.
 ------------
 
 Tables 6.1 and 6.2 give the pipeline by register stage. Cycle 0 captures the
-beat and every ``ctl_`` input. Cycle 1 performs the W0 write, reads A and B
+beat and every ``ctl_`` input except ``ctl_valid``, which arrives in cycle 1
+from the top's pairing register. Cycle 1 performs the W0 write, reads A and B
 with bypass, applies levels 1 and 2, drives level 2 on ``net3_out`` and
 registers level 3. Cycles 2 to 6 register levels 4, 5, 6 with 7, 8 and 9, and
 port C is read in cycle 6. Cycle 7 registers levels 10 to 12, fill and merge

@@ -54,7 +54,6 @@ module xlu_op_queue
     logic [2:0]     head;
     logic [3:0]     count;
     logic           dec_valid;
-    logic           dec_load;
     logic           leave_one;
     logic           matched;
     logic           missing;
@@ -66,9 +65,10 @@ module xlu_op_queue
   outcome_t [15:0]        outcome;
   outcome_t               idle;
   outcome_t               chosen;
-  logic                   dec_load;
+  logic                   dec_gate;
   op_entry_t              head_op;
   op_entry_t              second_op;
+  op_entry_t              dec_stay;
   op_entry_t              dec_next;
   logic                   dec_clk;
 
@@ -176,7 +176,6 @@ module xlu_op_queue
 
       // decode register control
       outcome[v].leave_one = removed[1];
-      outcome[v].dec_load  = removed[1] | (removed[0] & ~dec_valid);
       if (removed[0]) begin
         outcome[v].dec_valid = dec_valid | present[0];
       end else if (removed[1]) begin
@@ -194,7 +193,6 @@ module xlu_op_queue
     idle.head      = head;
     idle.count     = count;
     idle.dec_valid = dec_valid | present[0];
-    idle.dec_load  = ~dec_valid;
   end
 
   assign chosen = beat ? outcome[opnd_tag] : idle;
@@ -263,8 +261,11 @@ module xlu_op_queue
   assign head_op   = settle(slot[head]);
   assign second_op = settle(slot[head + 3'd1]);
 
-  assign dec_load = chosen.dec_load;
-  assign dec_next = chosen.leave_one ? second_op : head_op;
+  // A beat that removes the head alone brings in the second entry. Any
+  // other case holds a valid dec, takes the head into an invalid one, or
+  // leaves dec invalid, so only the last select waits on the beat tag.
+  assign dec_stay = dec_valid ? dec : head_op;
+  assign dec_next = chosen.leave_one ? second_op : dec_stay;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -274,9 +275,13 @@ module xlu_op_queue
     end
   end
 
+  // The gate opens whenever the queue holds an entry, so no beat-timed signal
+  // reaches its enable. An empty queue never leaves dec valid.
+  assign dec_gate = |count;
+
   xlu_clock_gate u_dec_gate (
     .clk         (clk),
-    .enable      (dec_load),
+    .enable      (dec_gate),
     .test_enable (test_mode),
     .gated_clk   (dec_clk)
   );

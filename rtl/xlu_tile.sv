@@ -8,9 +8,14 @@ module xlu_tile
 (
   input  logic         clk,
   input  logic         reset,
+  // stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out,
   input  logic [3:0]   tile_index,
 
@@ -78,6 +83,8 @@ module xlu_tile
   // ==========================================================================
 
   typedef struct packed {
+    logic [1:0]         kind;
+    logic               load_en;
     logic               exclusive;
     logic               init;
     logic [2:0]         combiner;
@@ -112,6 +119,8 @@ module xlu_tile
   assign source_write1 = save_due && (save_entry_due == ctl_source);
 
   assign capture_d = '{
+    kind:           ctl_kind,
+    load_en:        ctl_load_en,
     exclusive:      ctl_exclusive,
     init:           ctl_init,
     combiner:       ctl_combiner,
@@ -128,13 +137,12 @@ module xlu_tile
     mask:           ctl_mask
   };
 
-  xlu_stage_bank #(.WIDTH(128 + $bits(capture_t))) u_capture_bank (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (ctl_valid),
-    .d         ({opnd_data, capture_d}),
-    .q         ({beat, captured})
-  );
+  // The capture loads in every cycle, because ctl_valid comes a cycle after
+  // the beat and no other enable is known from registers in time.
+  always_ff @(posedge clk) begin
+    beat     <= opnd_data;
+    captured <= capture_d;
+  end
 
   // ==========================================================================
   // Pipeline control
@@ -158,9 +166,10 @@ module xlu_tile
     .reset          (reset),
     .test_mode      (test_mode),
     .ctl_valid      (ctl_valid),
-    .ctl_kind       (ctl_kind),
     .ctl_load_en    (ctl_load_en),
     .ctl_load_entry (ctl_load_entry),
+    .kind           (captured.kind),
+    .load_en        (captured.load_en),
     .mask           (captured.mask),
     .merge          (captured.merge),
     .save_en        (captured.save_en),

@@ -11,9 +11,11 @@ module xlu_tile_control
   input  logic                  test_mode,
 
   input  logic                  ctl_valid,
-  input  logic [1:0]            ctl_kind,
   input  logic                  ctl_load_en,
   input  logic [3:0]            ctl_load_entry,
+
+  input  logic [1:0]            kind,
+  input  logic                  load_en,
 
   input  logic [TILE_LANES-1:0] mask,
   input  logic [3:0]            merge,
@@ -43,32 +45,37 @@ module xlu_tile_control
   // ==========================================================================
 
   logic        reset_q;
-  logic        load_valid;
   logic [7:1]  permute_valid;
   logic [15:1] scan_valid;
   logic [7:1]  reduce_valid;
+  logic [7:2]  permute_stage;
+  logic [15:2] scan_stage;
+  logic [7:2]  reduce_stage;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
+  // cycle 1 from the pairing register
+  assign permute_valid = {permute_stage, ctl_valid && (kind == KIND_PERMUTE)};
+  assign scan_valid    = {scan_stage, ctl_valid && (kind == KIND_SCAN)};
+  assign reduce_valid  = {reduce_stage, ctl_valid && (kind == KIND_REDUCE)};
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      load_valid    <= 1'b0;
-      permute_valid <= '0;
-      scan_valid    <= '0;
-      reduce_valid  <= '0;
+      permute_stage <= '0;
+      scan_stage    <= '0;
+      reduce_stage  <= '0;
     end else begin
-      load_valid    <= ctl_valid && ctl_load_en;
-      permute_valid <= {permute_valid[6:1], ctl_valid && (ctl_kind == KIND_PERMUTE)};
-      scan_valid    <= {scan_valid[14:1], ctl_valid && (ctl_kind == KIND_SCAN)};
-      reduce_valid  <= {reduce_valid[6:1], ctl_valid && (ctl_kind == KIND_REDUCE)};
+      permute_stage <= permute_valid[6:1];
+      scan_stage    <= scan_valid[14:1];
+      reduce_stage  <= reduce_valid[6:1];
     end
   end
 
-  assign write0_enable = load_valid;
+  assign write0_enable = ctl_valid && load_en;
   assign network_valid = permute_valid[6:1];
-  assign tree_valid    = {scan_valid[14:8], scan_valid[7:1] | reduce_valid};
+  assign tree_valid    = {scan_valid[14:8], scan_valid[7:1] | reduce_valid[7:1]};
 
   // ==========================================================================
   // Operation records
@@ -108,6 +115,7 @@ module xlu_tile_control
   logic [ENTRIES-1:0] next_c_select;
   logic               next_c_write0;
   logic               next_c_write1;
+  logic               load_c_match;
 
   assign read_c_enable = scan_valid[14] || permute_valid[6];
   assign next_c_enable = scan_valid[13] || permute_valid[5];
@@ -125,7 +133,9 @@ module xlu_tile_control
     assign next_c_select[e] = (next_c_entry == 4'(e));
   end
 
-  assign next_c_write0 = ctl_valid && ctl_load_en && (ctl_load_entry == next_c_entry);
+  // Whether the beat of cycle 0 executes is known only in cycle 1, so its
+  // W0 match is registered without ctl_valid and qualified in cycle 1.
+  assign next_c_write0 = ctl_load_en && (ctl_load_entry == next_c_entry);
   assign next_c_write1 = save_due && (save_entry_due == next_c_entry);
 
   xlu_stage_bank #(.WIDTH(ENTRIES + 2)) u_read_c_bank (
@@ -133,8 +143,10 @@ module xlu_tile_control
     .test_mode (test_mode),
     .enable    (next_c_enable),
     .d         ({next_c_select, next_c_write0, next_c_write1}),
-    .q         ({read_c_select, read_c_write0, read_c_write1})
+    .q         ({read_c_select, load_c_match, read_c_write1})
   );
+
+  assign read_c_write0 = ctl_valid && load_c_match;
 
   // ==========================================================================
   // W1 from the result register

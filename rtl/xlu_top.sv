@@ -179,6 +179,7 @@ module xlu_top
   logic      op_bad_code;
   logic      op_bad_entry;
   logic      execute;
+  logic      tile_valid;
 
   xlu_op_decode u_op_decode (
     .op_tag        (op_tag),
@@ -220,6 +221,14 @@ module xlu_top
     .bad_code     (status_set[5]),
     .bad_entry    (status_set[6])
   );
+
+  // The pairing decision waits on the beat tag, so the tiles take it from
+  // this register in cycle 1. It is a single register because copies per
+  // row would share one D input and be merged in synthesis. execute is low
+  // in reset, so the register needs no reset of its own.
+  always_ff @(posedge clk) begin
+    tile_valid <= execute;
+  end
 
   // ==========================================================================
   // Tile settings
@@ -337,7 +346,7 @@ module xlu_top
       .scan_out           (tile_scan_out[t]),
       .tile_index         (4'(t)),
       .opnd_data          (opnd_data[128*t +: 128]),
-      .ctl_valid          (execute),
+      .ctl_valid          (tile_valid),
       .ctl_kind           (kind),
       .ctl_exclusive      (exclusive),
       .ctl_init           (dec.init),
