@@ -51,6 +51,9 @@ set control_input        570
 # reset: the top's reset register 100 and the same wire
 set reset_input          420
 
+# ctl_valid: the top's pairing register 100 and the same wire, in cycle 1
+set valid_input          420
+
 # tile_index: tied at the top, two core cycles
 set index_bound          1778
 
@@ -158,6 +161,9 @@ tile_output $clk_arrival $red_output       red_total
 # control from the top
 tile_input  $clk_arrival $control_input    ctl_*
 tile_input  $clk_arrival $reset_input      reset
+
+# ctl_valid leaves its own register, so its budget replaces the bundle's
+tile_input  $clk_arrival $valid_input      ctl_valid
 
 # network exchanges
 tile_input  $clk_arrival $net3_input       net3_in

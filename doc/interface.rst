@@ -23,7 +23,7 @@ of a 64-bit mask belongs to lane *i*. All times in this document are counted
 in ``clk`` cycles unless ``pclk`` is named. A cycle is named by the rising
 edge that ends it, and a transfer "in cycle *c*" is sampled at that edge.
 
-The number of register-file entries per lane is ``ENTRIES``, set to 12 in this
+The number of register-file entries per lane is ``ENTRIES``, set to 4 in this
 release and readable in the ``PARAM`` register.
 
 2 Ports

@@ -222,9 +222,9 @@ def test_write_ports():
 
     # W1 seen by a read A in its own cycle, active lanes only
     model = XluTop()
-    model.entries[6] = [7] * LANES
-    saver = Operation(0, PERMUTE_XOR, load_en=1, save_en=1, save_entry=6, mask=0xFF)
-    reader = Operation(1, PERMUTE_XOR, source=6)
+    model.entries[2] = [7] * LANES
+    saver = Operation(0, PERMUTE_XOR, load_en=1, save_en=1, save_entry=2, mask=0xFF)
+    reader = Operation(1, PERMUTE_XOR, source=2)
     _, outputs = run([(saver, 0, 2, wave_of(3)), (reader, 7, 9, wave_of(8))], 20, model)
     assert results(outputs)[1][2] == wave_of(3)[:8] + [7] * 56
 
@@ -233,9 +233,9 @@ def test_write_ports():
                                         ("scan", FAMILY_INCLUSIVE << 3 | COMBINE_ADD, 13, 16)):
         for distance in (window, window + 1):
             model = XluTop()
-            model.entries[4] = wave_of(9)
-            older_op = Operation(0, code, load_en=1, merge=4, mask=0)
-            younger = Operation(1, PERMUTE_XOR, load_en=1, load_entry=4, source=4, mask=0)
+            model.entries[1] = wave_of(9)
+            older_op = Operation(0, code, load_en=1, merge=1, mask=0)
+            younger = Operation(1, PERMUTE_XOR, load_en=1, load_entry=1, source=1, mask=0)
             _, outputs = run([(older_op, 0, 2, wave_of(1)),
                               (younger, distance, 2 + distance, wave_of(5))], 40, model)
             merged = results(outputs)[0]
@@ -316,13 +316,13 @@ def test_bad_code_and_entry():
 def test_result_conflict():
     scan = Operation(0, FAMILY_INCLUSIVE << 3 | COMBINE_ADD, load_en=1)
     late_permute = Operation(1, PERMUTE_XOR, load_en=1, load_entry=2, source=2,
-                             save_en=1, save_entry=5)
+                             save_en=1, save_entry=3)
     model = XluTop()
-    model.entries[5] = wave_of(7)
+    model.entries[3] = wave_of(7)
     _, outputs = run([(scan, 0, 2, [1] * LANES), (late_permute, 8, 10, wave_of(1))], 30, model)
     assert [(cycle, tag) for cycle, tag, _ in results(outputs)] == [(18, 0)]
     assert model.status == CONFLICT
-    assert model.entries[5] == wave_of(7)
+    assert model.entries[3] == wave_of(7)
 
 
 def test_enable_and_status_clear():

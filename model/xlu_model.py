@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Sizes and codes
 # ----------------------------------------------------------------------------
 
-ENTRIES   = 12
+ENTRIES   = 4
 LANES     = 64
 LEVELS    = 12
 QUEUE     = 8

@@ -6,7 +6,7 @@
 package xlu_pkg;
 
   // sizes
-  localparam int ENTRIES    = 12;
+  localparam int ENTRIES    = 4;
   localparam int LANES      = 64;
   localparam int TILES      = 16;
   localparam int TILE_LANES = 4;

@@ -33,7 +33,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set row_height  [ord::dbu_to_microns [$site getHeight]]
-set core_side   [expr {ceil(sqrt($cell_area / $utilization) / $row_height) * $row_height}]
+set core_side   [expr {ceil(sqrt($cell_area * $placement_growth / $utilization) / $row_height) * $row_height}]
 set die_side    [expr {$core_side + 2 * $core_margin}]
 
 puts [format "floorplan: cell area %.1f um2, core %.3f um square, die %.3f um square" \
