@@ -15,9 +15,9 @@ who had no part in it. They worked concrete cases through the plan and
 recomputed its budgets, and each fault below comes with the case that fails.
 The plan was fixed for every finding, and no requirement was eased. Findings
 DR-17 to DR-19 were found while the plan was written out as the design
-specification, and DR-20 and DR-21 in the trial synthesis and placement of
-the first tile RTL. The findings are given in Table 1.1 with the bench run or flow
-run that covers each.
+specification, DR-20 and DR-21 in the trial synthesis and placement of the
+first tile RTL, and DR-22 in the trial placement of the top. The findings are
+given in Table 1.1 with the bench run or flow run that covers each.
 
 .. list-table:: Table 1.1 Review findings
    :header-rows: 1
@@ -240,3 +240,20 @@ run that covers each.
        scan's. The combiner is a hand-written parallel-prefix adder shared by
        the add and the key compare.
      - bench runs scan and ordering, and the tile's placed timing by stage
+   * - DR-22
+     - ``ctl_valid`` left the top in cycle 0. The path ran from ``opnd_tag``
+       through the tag compare and about 700 um of fanout into the capture
+       clock-gate enable of every tile, and the trial placement of the top
+       put it at a worst slack of -385 ps. The decode register's clock-gate
+       enable took the beat's outcome, and the path from ``opnd_valid`` into
+       it stood at -329 ps.
+     - high
+     - The pairing decision is registered in the top, and ``ctl_valid``
+       reaches the tiles in cycle 1 with a budget of 420 ps, like
+       ``reset``. The rest of the ``ctl_`` bundle arrives in cycle 0, and
+       the tile's capture register loads in every cycle without a clock
+       gate, because no enable from a register exists in the tile in cycle
+       0. The decode register's gate opens when the queue holds an entry,
+       and the hold is made on the D side.
+     - the top's placed timing from the ``opnd_`` ports, and every bench
+       run (all pass unchanged)

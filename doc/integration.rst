@@ -11,8 +11,8 @@ Tamarack-XLU integration notes
 ======
 
 Tamarack-XLU is delivered as one hard block, ``xlu_top``, which contains
-sixteen placements of the lane tile ``xlu_tile``. Its outline is about 402 by
-384 um in ASAP7, and it uses M1 to M7 for signals and M8 and M9 for power.
+sixteen placements of the lane tile ``xlu_tile``. Its outline is about 452 by
+434 um in ASAP7, and it uses M1 to M7 for signals and M8 and M9 for power.
 The operand bus enters on the north edge, results leave on the south edge,
 and the operation, scalar result, APB, clock, reset and test pins sit on the
 west edge. The block is placed with its north edge toward the operand
@@ -169,7 +169,7 @@ carries the 512 bits of tiles x, x + 4, x + 8 and x + 12.
    ``res_data``, ``res_mask``             south  M7     below the tile column of each lane
    ``res_valid``, ``res_tag``             south  M7     below the west strip
    ``op_*``                               west   M6     north half of the edge
-   ``clk``                                west   M6     middle of the edge (y = 192 um)
+   ``clk``                                west   M6     middle of the edge (y = 217 um)
    ``red_*``, ``apb_*``, ``pclk``         west   M6     south half of the edge
    ``rst_n``, ``presetn``                 west   M6     beside ``clk``
    ``scan_*``, ``test_mode``              west   M6     south end of the edge
@@ -200,12 +200,14 @@ run at 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and
    =========  ========  ================================  =================
    Chain      Clock     Contents                          Flops (estimate)
    =========  ========  ================================  =================
-   0 to 15    ``clk``   tile *c* and part of the top      about 5,150
+   0 to 15    ``clk``   tile *c* and part of the top      about 4,280
    16         ``pclk``  APB and configuration flops       about 80
    =========  ========  ================================  =================
 
 The eight clearing stages of the reset synchronizers are not on any chain.
-The chain lengths are estimates until the first synthesis.
+The chain lengths are estimates from the synthesis of the unit with 4
+register-file entries per lane, and the stitched netlist gives the final
+lengths.
 
 9 Hand-off views
 ================

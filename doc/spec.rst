@@ -21,8 +21,8 @@ The unit is built in ASAP7 as two levels. The lane tile ``xlu_tile`` holds
 four lanes and is hardened once and placed sixteen times in a 4 by 4 array.
 The top ``xlu_top`` holds the operation queue and decoder, the reduction
 return, the APB configuration registers and the resets, and it owns every wire
-between tiles. The unit contains about 371,000 cells on an outline of about
-402 by 384 um (section 10).
+between tiles. The unit contains about 549,000 cells on an outline of about
+452 by 434 um (section 10).
 
 Ports, operation codes, registers, errors and resets at the boundary are
 defined in the Tamarack-XLU interface specification. This document gives the
@@ -74,8 +74,8 @@ denormals as numbers. A NaN on either FP32 input forces the result to
 2.3 Register file
 -----------------
 
-Each lane holds ``ENTRIES`` entries of 32 bits (12 in this release, the top of
-the allowed range of 4 to 12) in standard-cell flops, with write ports W0 and
+Each lane holds ``ENTRIES`` entries of 32 bits (4 in this release, the bottom
+of the allowed range of 4 to 12) in standard-cell flops, with write ports W0 and
 W1 and read ports A, B and C. Their entries and cycles are given in Table 4.1
 of the interface specification. Every entry of every lane has its own clock
 gate (``xlu_clock_gate``), enabled by its write decode and by ``test_mode``.
@@ -94,7 +94,8 @@ and latency do not depend on it.
 A tile holds four lanes (section 5.1). Along the data flow it contains the
 following blocks:
 
-* a capture register for the beat lanes and every ``ctl_`` input (cycle 0)
+* a capture register for the beat lanes and every ``ctl_`` input except
+  ``ctl_valid`` (cycle 0)
 * the register file of its four lanes
 * its slice of the network, with levels 1, 2, 11 and 12 inside the tile and
   seven exchange ports
@@ -107,9 +108,11 @@ following blocks:
 
 Every tile carries the union of what the sixteen positions need. Its
 position comes from ``tile_index``, which the top ties, and selects which tree
-inputs a combiner uses. Every pipeline register bank is clock-gated by its
-stage valid. Only control state is reset, and the reset is synchronous. The
-tile ports are given in section 5.1.
+inputs a combiner uses. Every pipeline register bank after the capture register
+is clock-gated by its stage valid. The capture register loads in every cycle
+and has no clock gate, because ``ctl_valid`` arrives in cycle 1 and no enable
+from a register exists in the tile in cycle 0. Only control state is reset,
+and the reset is synchronous. The tile ports are given in section 5.1.
 
 4 Network and scan tree
 =======================
@@ -194,7 +197,7 @@ wire stage of its own. Level 8 runs from column 3 to column 1 one row down,
 about two pitches and a row. Level 9 from tiles 1, 5, 9 and 13 to their
 neighbours 2, 6, 10 and 14 faces across the middle channel, but from tiles 3,
 7 and 11 to tiles 4, 8 and 12 it runs from the far end of one row to the
-start of the next, about 470 um. Each wire stage registers the 32 bits beside
+start of the next, about 520 um. Each wire stage registers the 32 bits beside
 the receiving tile's pins, and the combine follows in the next cycle.
 
 Levels 10 and 11 and the exclusive select need lane 4t - 1 again, and no
@@ -298,7 +301,9 @@ The top sets the selects as follows, with b the bit index of a level's stride.
 
 Tables 6.1 and 6.2 give the pipeline by register stage. Cycle 0 captures the
 beat and every ``ctl_`` input except ``ctl_valid``, which arrives in cycle 1
-from the top's pairing register. Cycle 1 performs the W0 write, reads A and B
+from the top's pairing register. The stage 1 valids and the W0 enable take
+``ctl_valid`` in cycle 1, and a beat that does not execute leaves only the
+capture register changed. Cycle 1 performs the W0 write, reads A and B
 with bypass, applies levels 1 and 2, drives level 2 on ``net3_out`` and
 registers level 3. Cycles 2 to 6 register levels 4, 5, 6 with 7, 8 and 9, and
 port C is read in cycle 6. Cycle 7 registers levels 10 to 12, fill and merge
@@ -330,7 +335,8 @@ operand beat. The permute pipeline is given in Table 6.1.
    Cycle  Work                                                             Register at the end
    =====  ===============================================================  ====================
    0      beat from ``opnd_`` and settings from the top                    capture
-   1      W0 write, read A with bypass, levels 1 and 2, exchange, level 3  level 3
+   1      ``ctl_valid``, W0 write, read A with bypass, levels 1 and 2,     level 3
+          exchange, level 3
    2      exchange, level 4                                                level 4
    3      exchange, level 5                                                level 5
    4      exchange, levels 6 and 7                                         level 7
@@ -416,9 +422,12 @@ the path runs from one tile's register file through the channel into its
 partner's level 3 register. Its bypass takes the W0 data from the capture
 register and the W1 data from the result register, so no network or tree
 output enters the cycle. ``ctl_valid`` depends on the beat's tag, which
-arrives 315 ps after the edge, so its compare and its fanout to all sixteen
-tiles share the remaining 425 ps of the top's 740 ps in cycle 0. The permute
-stages carry 2:1 muxes and are bound by their wires. The budgets of these
+arrives 315 ps after the edge, so the top registers the pairing decision at
+the end of cycle 0 and drives ``ctl_valid`` from that register in cycle 1.
+Taken straight through the tag compare and about 700 um of fanout into every
+tile's capture clock-gate enable, the path had a worst slack of -385 ps in a
+trial placement of the top. The permute stages carry 2:1 muxes and are bound
+by their wires. The budgets of these
 paths are given in section 10.6.
 
 6.5 Result register
@@ -454,7 +463,10 @@ by the three steps of the interface specification, section 5.3. Step 1 removes
 every head operation older than the beat's tag, step 2 pairs the operation of
 the same tag, and step 3 discards a beat that has none. The top then holds
 the beat's tag as the last beat seen. Only a paired operation that was at the
-head and decoded executes. The top drives ``ctl_valid`` for it in cycle 0.
+head and decoded executes. The decision is registered at the end of cycle 0
+in a single pairing register, which drives ``ctl_valid`` to all sixteen tiles
+in cycle 1. The other ``ctl_`` bits of the operation reach the tiles in cycle
+0 and are captured with the beat whether it executes or not.
 
 7.3 Decoder and select expansion
 --------------------------------
@@ -469,12 +481,18 @@ sent two cycles before its beat is therefore decoded in time, unless step 1
 removed operations in the cycle before its beat (interface specification,
 section 5.3).
 
+The clock gate of the compact setting register opens whenever the queue holds
+an entry, and a mux on the D side holds a valid setting or takes the new head.
+The beat's tag and ``opnd_valid`` steer only the last select of that mux.
+With the beat's outcome on the gate enable, the path from ``opnd_valid`` had a
+worst slack of -329 ps in the trial placement of the top.
+
 In cycle 0 the expansion logic turns the compact setting into the 768 level
 selects (64 lanes by 12 levels), the 64 partner selects of level 6 and the 64
 fill bits by the rules of section 5.2. Each tile receives its own 86
-``ctl_`` bits and captures them with the beat. Expansion in cycle 0 keeps the
-register that the beat's tag steers in cycle -1 at about 150 bits instead of
-about 1,000.
+``ctl_`` bits and captures all but ``ctl_valid`` with the beat. Expansion in
+cycle 0 keeps the register that the beat's tag steers in cycle -1 at about 150
+bits instead of about 1,000.
 
 7.4 Result tracking
 -------------------
@@ -489,7 +507,7 @@ and its scan tap at stage 16, with the scan taken on a conflict.
 --------------------
 
 Tile 15 registers the total on ``red_total`` at the end of cycle 7. In cycle
-8 the total crosses about 370 um to a register in the top. In cycle 9 the
+8 the total crosses about 420 um to a register in the top. In cycle 9 the
 top's combiner combines ``op_scalar`` when ``op_init`` is 1 and the identity
 otherwise. The scalar travels in the delay line. Cycle 10 moves the value to
 the ``red_`` output register at the west pins, which keeps the combiner off
@@ -585,21 +603,22 @@ hold 1, and the plain stages after them are on the chains. Every clock gate
 is enabled by ``test_mode``.
 
 The chains are given in Table 9.1. Each tile has four chains, and the top
-joins them into its own. The lengths are estimates from section 10.1.
+joins them into its own. The lengths are estimates from the flow's synthesis
+at ``ENTRIES`` 4 (section 10.1).
 
 .. table:: Table 9.1 Scan chains
 
    =========  ========  ======================================================  =================
    Chain      Clock     Contents                                                Flops (estimate)
    =========  ========  ======================================================  =================
-   0 to 15    ``clk``   the four chains of tile *c* in series, then one         about 5,150
+   0 to 15    ``clk``   the four chains of tile *c* in series, then one         about 4,280
                         sixteenth of the top's ``clk`` flops
    16         ``pclk``  the top's ``pclk`` flops                                about 80
    =========  ========  ======================================================  =================
 
-A tile chain holds about 5,037 / 4 = 1,260 flops, and the top adds about
+A tile chain holds about 4,170 / 4 = 1,040 flops, and the top adds about
 1,720 / 16 = 108 to each ``clk`` chain. One load of the longest chain takes
-about 5,150 cycles of 10 ns, or 52 us.
+about 4,280 cycles of 10 ns, or 43 us.
 
 10 Floorplan and clocking
 =========================
@@ -607,30 +626,30 @@ about 5,150 cycles of 10 ns, or 52 us.
 10.1 Sizes
 ----------
 
-The sizes in this section are estimates for ``ENTRIES`` at 12, built from the
-trial synthesis of the tile at ``ENTRIES`` 8 (section 12). They count a scan
-flop as 0.36 um2 and any other cell as 0.09 um2. The trial tile counted
-20,205 cells, of which 4,525 are flops, or 3,040 um2. One register-file entry
-adds about 535 to 580 cells per tile, taken as 575 (128 flops, four clock
-gates and about 440 mux and decode cells), or 86.2 um2. Four more entries
-therefore bring the tile to about 22,500 cells and 3,385 um2 before scan
-replacement and placement buffering. The top's flops are its queue (about
-1,070), the compact decode register (about 150), the delay lines and the
-reduction's registers (about 440), the configuration and status logic (about
-110) and the reset synchronizers and tile reset registers (about 30), about
-1,800 in all. The sizes per unit are given in Table 10.1.
+The sizes in this section are built from the flow's synthesis of the tile at
+``ENTRIES`` 4 (section 12.2), which gave 33,638 cells and 3,798 um2 before the
+scan swap. About 4,170 of the cells are flops. The scan swap replaces each
+DFFHQNx1 (0.29 um2) by an SDFHx1 (0.36 um2), which adds about 300 um2 and
+brings the tile to about 4,100 um2. The register file of four entries holds
+512 flops and 16 clock gates per tile, and at about 680 cells an entry it
+takes about 2,700 cells. The top's flops are its queue (about 1,070), the
+compact decode register (about 150), the delay lines and the reduction's
+registers (about 440), the configuration and status logic (about 110) and
+the reset synchronizers, tile reset registers and pairing register (about
+30), about 1,800 in all. The sizes per unit are given in Table 10.1, with the
+top's own cells still an estimate.
 
-.. table:: Table 10.1 Estimated sizes at ENTRIES 12
+.. table:: Table 10.1 Sizes at ENTRIES 4 after the scan swap
 
-   ==========================  ==========  ===========  =======  ===============
-   Unit                        Scan flops  Other cells  Cells    Cell area (um2)
-   ==========================  ==========  ===========  =======  ===============
-   register file, 12 entries   1,536       5,364        6,900    1,036
-   rest of the tile            3,501       12,099       15,600   2,349
-   ``xlu_tile``                5,037       17,463       22,500   3,385
-   ``xlu_top`` (own cells)     1,800       9,200        11,000   1,476
-   unit (16 tiles and top)     82,400      288,600      371,000  55,636
-   ==========================  ==========  ===========  =======  ===============
+   ==========================  ========  ===========  =======  ===============
+   Unit                        Flops     Other cells  Cells    Cell area (um2)
+   ==========================  ========  ===========  =======  ===============
+   register file, 4 entries    512       2,190        2,700    410
+   rest of the tile            3,660     27,280       30,940   3,690
+   ``xlu_tile``                4,170     29,470       33,640   4,100
+   ``xlu_top`` (own cells)     1,800     9,200        11,000   1,476
+   unit (16 tiles and top)     68,520    480,720      549,240  67,076
+   ==========================  ========  ===========  =======  ===============
 
 The top also places buffers in the channels on its long wires, about 5,300 at
 one for each operand, result, control and reduction wire longer than a tile
@@ -640,13 +659,27 @@ of 22,000 cells.
 10.2 Tile
 ---------
 
-At 52% utilization a tile of 3,385 um2 of cells needs 6,510 um2, which gives
-a square tile of 80.7 um, taken as 81 um. Each entry per lane adds 86.2 um2
-of cells and 166 um2 of tile, so the tile side is 72.0 um at 4 entries and
-76.5 um at 8. ``ENTRIES`` is set so that the tile comes nearest 24,000 cells.
-At 535 to 580 cells an entry the trial count of 20,205 at 8 entries stays
-below 24,000 up to 12 entries, the top of the allowed range, so ``ENTRIES``
-is 12.
+``ENTRIES`` is set so that the tile comes nearest 24,000 cells, the plan's
+estimate. The area-oriented trial of section 12.1 counted 20,205 cells at 8
+entries and 535 to 580 cells an entry, which would have put ``ENTRIES`` at
+12. The flow's own synthesis maps for delay and adds buffers and upsized
+gates for timing, and it gives 680 to 950 cells and 94 to 109 um2 an entry
+(Table 12.2). Every allowed value then lies above 24,000 cells, so
+``ENTRIES`` is 4, the bottom of the allowed range.
+
+The tile still stands about 40% over the plan's estimate at 4 entries
+(33,638 cells against 24,000). Three causes account for the difference. The
+scan slice, with 17 combiners over 14 register stages, takes about 10,000
+cells and 2,000 flops. The delay-oriented mapping adds inverters and buffers,
+about 8,800 of them at 12 entries. The later W1 write and the source register
+of cycle 1 (design review findings DR-20 and DR-21) add pipeline stages.
+
+The tile is sized for its placed area. Taps and timing repair in placement
+add about 5% to the 4,100 um2 after the scan swap, about 4,310 um2. At 52%
+placed utilization the core takes 8,280 um2, a square of 91.0 um, which is
+rounded up to whole rows (91.26 um). A 1.08 um margin on every side gives a
+tile of about 93.4 um, which is used for the outline below. Each entry per
+lane adds about 94 to 109 um2 of cells before the swap.
 
 10.3 Outline
 ------------
@@ -654,9 +687,11 @@ is 12.
 The tiles form a 4 by 4 array with x = t[1:0] counting from the west and
 y = t[3:2] from the north. The channels between tiles are 12 um, the top's
 logic sits in a 30 um strip on the west edge, and 12 um margins lie on the
-other three edges. The outline is therefore 30 + 4 x 81 + 3 x 12 + 12 = 402
-um wide and 12 + 4 x 81 + 3 x 12 + 12 = 384 um high, or 154,368 um2, in which
-the cells take 36%. The strip of 11,520 um2 holds 1,476 um2 of cells (13%).
+other three edges. With the tile of 93.4 um the outline is 30 + 4 x 93.4 +
+3 x 12 + 12 = 451.6 um wide and 12 + 4 x 93.4 + 3 x 12 + 12 = 433.6 um high,
+or about 195,800 um2, in which the cells take 34%. The strip of 13,008 um2
+holds 1,476 um2 of cells (11%). The top's floorplan places the tiles from the
+tile's own outline, so these figures move with the measured tile side.
 Its width is set by the west pins, the clock root and the control wires that
 turn east into the channels, not by its cells.
 
@@ -671,14 +706,14 @@ and an odd row is placed R180.
    ======  ==========  ==========  ===========
    Index   x (um)      y (um)      Mirror
    ======  ==========  ==========  ===========
-   x = 0   30                      none
-   x = 1   123                     MY
-   x = 2   216                     none
-   x = 3   309                     MY
-   y = 0               291         none
-   y = 1               198         MX
-   y = 2               105         none
-   y = 3               12          MX
+   x = 0   30.0                    none
+   x = 1   135.4                   MY
+   x = 2   240.8                   none
+   x = 3   346.2                   MY
+   y = 0               328.2       none
+   y = 1               222.8       MX
+   y = 2               117.4       none
+   y = 3               12.0        MX
    ======  ==========  ==========  ===========
 
 With this mirroring the stride-4 partners face each other across the
@@ -692,10 +727,10 @@ Stride-8 and stride-32 partners are two pitches apart.
 10.4 Tile pins
 --------------
 
-An 81 um edge has 1,687 M4 or M5 tracks at the 48 nm pitch, taken as 1,680.
+A 93.4 um edge has 1,945 M4 or M5 tracks at the 48 nm pitch, taken as 1,940.
 The tile's M5 straps cross the north and south edges at a pitch of 10.8 um,
-and each VDD and VSS pair with its spacing takes about 19 tracks, so those
-edges keep about 1,530. Mirroring puts output bit *j* of a tile opposite
+and each of the nine VDD and VSS pairs with its spacing takes about 19
+tracks, so those edges keep about 1,770. Mirroring puts output bit *j* of a tile opposite
 output bit *j* of its partner. Each output and input bit of one lane bit
 therefore sit on adjacent tracks with a spare track beside the pair, and the
 channel swaps the pair with a short jog. A facing pin takes 1.5 tracks, and a
@@ -710,39 +745,39 @@ the horizontal channels 0/1 and 2/3.
    ==========  =====  ===============================================  =====  ================
    Frame edge  Layer  Contents                                         Pins   Tracks used
    ==========  =====  ===============================================  =====  ================
-   east        M4     ``net3``, ``net10``, ``tree_up4``,               641    962 of 1,680
+   east        M4     ``net3``, ``net10``, ``tree_up4``,               641    962 of 1,940
                       ``tree_pair``, ``clk``
-   west        M4     ``net4``, ``net9``, ``tree_up8``,                704    1,408 of 1,680
+   west        M4     ``net4``, ``net9``, ``tree_up8``,                704    1,408 of 1,940
                       ``tree_down8``, ``tree_down4``
-   south       M5     ``net5``, ``net8``, ``tree_up16``, ``ctl_*``,    673    1,058 of 1,530
+   south       M5     ``net5``, ``net8``, ``tree_up16``, ``ctl_*``,    673    1,058 of 1,770
                       ``reset``, ``scan_en``, ``test_mode``,
                       ``scan_in``, ``scan_out``
-   north       M5     ``net6``, ``tree_up32``, ``tree_down16``,        680    1,360 of 1,530
+   north       M5     ``net6``, ``tree_up32``, ``tree_down16``,        680    1,360 of 1,770
                       ``opnd_data``, ``res_data``, ``res_mask``,
                       ``red_total``, ``tile_index``
    ==========  =====  ===============================================  =====  ================
 
-The east edge has 640 facing pins (960 tracks) and the clock pin. The west
-pins face no partner, 704 x 2 = 1,408 tracks (84%). The south edge has 576
-facing pins (864 tracks) and 97 control and test pins at two tracks (194), 69%
-in all. The north edge counts 680 pins at two tracks, 89%. The tile has 2,698
-pins on its 324 um perimeter. If the pins do not fit, a second pin layer pair
+The east edge has 640 facing pins (960 tracks) and the clock pin, 50% of its
+tracks. The west pins face no partner, 704 x 2 = 1,408 tracks (73%). The
+south edge has 576 facing pins (864 tracks) and 97 control and test pins at
+two tracks (194), 60% in all. The north edge counts 680 pins at two tracks,
+77%. The tile has 2,698 pins on its 374 um perimeter. If the pins do not fit, a second pin layer pair
 (M2 and M3) is used before the tile grows.
 
 10.5 Wires over the tiles
 -------------------------
 
-The tiles route M1 to M5, and the top routes M6 and M7 over them. An 81 um
-tile has 1,265 M6 or M7 tracks at the 64 nm pitch. The figures below are
+The tiles route M1 to M5, and the top routes M6 and M7 over them. A 93.4 um
+tile has 1,459 M6 or M7 tracks at the 64 nm pitch. The figures below are
 before the vias of the power grid take their share.
 
 M7 (vertical) carries the operand and result buses and the stride-32 hops.
 Operand and result pins share frame north, so in every tile column the wires
 of four operand and four result buses pass over each tile as 512 wires in
 all, whatever its row. The stride-32 exchange adds 256 wires over the two
-rows between each pair, so M7 uses 768 of 1,265 tracks (61%) over every
+rows between each pair, so M7 uses 768 of 1,459 tracks (53%) over every
 tile. Column 3 also carries the 32 level 6 wires from tile 7 to tile 15 over
-rows 2 and 3, 800 tracks (63%).
+rows 2 and 3, 800 tracks (55%).
 
 M6 (horizontal) carries the stride-8 exchanges, 512 wires over the two
 columns between each pair, the 32-bit tree hops of levels 4, 8 and 9, and the
@@ -751,8 +786,8 @@ serves eight tiles, 29 shared control wires and 68 of each tile's own, 573
 wires at the strip. The channel's 187 M6 tracks take part of them, and the
 jogs of the stride-16 pairs keep its M4 tracks. The remaining 386 wires spread
 over the two rows beside the channel, 193 over each tile of column 0 and
-fewer further east. M6 therefore uses at most 512 + 32 + 193 = 737 of 1,265
-tracks (58%) over a tile.
+fewer further east. M6 therefore uses at most 512 + 32 + 193 = 737 of 1,459
+tracks (51%) over a tile.
 
 10.6 Port budgets
 -----------------
@@ -769,7 +804,8 @@ specification, section 2.2.
    Path                         Cycle  Driving side      Wire       Receiving side
    ===========================  =====  ================  =========  ================
    ``opnd_`` to tile capture    0      315 (outside)     425 (top)  122 (tile)
-   top to tile ``ctl_``         0      740 (top)         included   122 (tile)
+   top to tile ``ctl_``         0      250 (top)         320        292 (tile)
+   ``ctl_valid``, ``reset``     1      100 (top)         320        442 (tile)
    ``net3`` exchange            1      450 (tile)        110        302 (tile)
    other network exchanges      2-7    122 (tile)        438        302 (tile)
    tree hop with combine        4-8    122 (tile)        240        500 (tile)
@@ -782,7 +818,10 @@ specification, section 2.2.
 
 The tile hop of level 10 (``tree_pair``) is a tree hop with combine in
 cycle 13. The receiving side includes the setup time, and the driving side
-includes the clock to output delay. The tile constraints that follow from
+includes the clock to output delay. The ``ctl_`` bundle leaves the compact
+decode register through the select expansion (100 ps and 150 ps), and
+``ctl_valid`` and ``reset`` leave their own registers in the top (100 ps).
+All three cross about 400 um from the strip. The tile constraints that follow from
 Table 10.4 are given in Table 10.5.
 
 .. table:: Table 10.5 Tile port constraints (ps)
@@ -790,7 +829,9 @@ Table 10.4 are given in Table 10.5.
    ==============================================================  ============  =============
    Ports                                                           Input delay   Output delay
    ==============================================================  ============  =============
-   ``opnd_data``, ``ctl_*``, ``reset``, ``tile_index``             740
+   ``opnd_data``, ``tile_index``                                   740
+   ``ctl_*`` except ``ctl_valid``                                  570
+   ``ctl_valid``, ``reset``                                        420
    ``net3_in`` to ``net10_in``                                     560
    ``tree_up*_in``, ``tree_down16_in``, ``tree_pair_in``           362
    ``tree_down8_in``, ``tree_down4_in``                            740
@@ -805,11 +846,11 @@ timing across the hierarchy checks every path with its real clock arrivals.
 ---------------
 
 The top's clock tree is an H-tree from the ``clk`` pin at the middle of the
-west edge (y = 192 um). Each tile's clock pin sits at the middle of its frame
+west edge (y = 217 um). Each tile's clock pin sits at the middle of its frame
 east edge, so tiles 0 and 1 of a row share a leaf in channel 0/1 and tiles 2
-and 3 a leaf in channel 2/3. The trunk runs 210 um east to the centre
-between the leaf columns, 93 um north or south to the centre of a row pair,
-93 um east or west to a leaf column and 47 um to the row centre, 443 um in
+and 3 a leaf in channel 2/3. The trunk runs 235 um east to the centre
+between the leaf columns, 105 um north or south to the centre of a row pair,
+105 um east or west to a leaf column and 53 um to the row centre, 498 um in
 all on M6 and M7 to every leaf.
 
 The insertion budget at SS is 270 ps in the top tree and 220 ps in a tile,
@@ -841,17 +882,23 @@ strap. The activity for the IR and
 power analysis comes from the testbench's sustained workload run.
 
 Every register-file entry is gated by its own write decode, and every
-pipeline register bank by its stage valid, so an idle unit clocks only its
-queue and control flops. SLVT cells are limited to 32% of the cells, and LVT
+pipeline register bank after the capture register by its stage valid. The
+capture register of a tile (128 beat bits and 87 control bits at ``ENTRIES``
+4) loads in every cycle because ``ctl_valid`` arrives a cycle after the beat.
+An idle unit therefore clocks these 3,440 flops, its queue and its control
+flops. SLVT cells are limited to 32% of the cells, and LVT
 and RVT cells are unrestricted.
 
 12 Measured sizes
 =================
 
+12.1 Area-oriented trial
+------------------------
+
 The trial synthesis of the first tile RTL at ``ENTRIES`` 8 (Yosys with the
-ASAP7 RVT SS library) gave the counts of Table 12.1. They were taken once with
-the units kept apart and once flat. The trial preceded the source register of
-cycle 1 (section 6.2).
+ASAP7 RVT SS library, mapped for area) gave the counts of Table 12.1. They
+were taken once with the units kept apart and once flat. The trial preceded
+the source register of cycle 1 (section 6.2).
 
 .. table:: Table 12.1 Trial counts of xlu_tile at ENTRIES 8
 
@@ -867,18 +914,40 @@ cycle 1 (section 6.2).
    ``xlu_tile``, flat                            20,205    4,525     67
    ============================================  ========  ========  ===========
 
-The estimates of section 10.1 for ``ENTRIES`` at 12 are given in Table 12.2
-beside the measured values, which the first full flow run provides.
+12.2 Flow synthesis
+-------------------
 
-.. table:: Table 12.2 Estimated and measured sizes at ENTRIES 12
+The flow's own synthesis script (Yosys with ``read_slang``, and ABC mapped for
+delay at SS with the LVT, RVT and SLVT libraries) was run on the current tile
+RTL at three values of ``ENTRIES``. The counts before the scan swap are given
+in Table 12.2, with the step per entry from the row above.
+
+.. table:: Table 12.2 Flow synthesis of xlu_tile before the scan swap
+
+   =========  ========  ===============  ================  =================
+   ENTRIES    Cells     Cell area (um2)  Cells per entry   um2 per entry
+   =========  ========  ===============  ================  =================
+   4          33,638    3,798
+   8          36,372    4,175            684               94
+   12         40,183    4,611            953               109
+   =========  ========  ===============  ================  =================
+
+The estimates for ``ENTRIES`` at 4 are given in Table 12.3 beside the measured
+values. The plan's estimates stand in the first three rows and those of
+section 10 in the others. The placed figures come from the first full flow
+run at 4 entries.
+
+.. table:: Table 12.3 Estimated and measured sizes at ENTRIES 4
 
    ========================================  ==============  ==================
-   Unit                                      Estimate        Measured
+   Quantity                                  Estimate        Measured
    ========================================  ==============  ==================
-   register-file entry, cells per tile       575             not yet measured
-   ``xlu_tile``, cells                       22,500          not yet measured
-   ``xlu_tile``, cell area                   3,385 um2       not yet measured
-   ``xlu_tile``, side at 52% utilization     81 um           not yet measured
+   register-file entry, cells per tile       600             684 to 953
+   ``xlu_tile``, cells after synthesis       24,000          33,638
+   ``xlu_tile``, cell area after synthesis   3,300 um2       3,798 um2
+   ``xlu_tile``, placed cell area            4,310 um2       not yet measured
+   ``xlu_tile``, placed cells                about 35,300    not yet measured
+   ``xlu_tile``, die side                    93.4 um         not yet measured
    ``xlu_top``, own cells                    11,000          not yet measured
-   unit, cells                               371,000         not yet measured
+   unit, cells                               549,240         not yet measured
    ========================================  ==============  ==================

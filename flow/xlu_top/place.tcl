@@ -42,9 +42,17 @@ report_stage 3_1_gpl
 # ----------------------------------------------------------------------------
 
 repair_design
+repair_timing -setup
 global_connect
 
 detailed_placement
+
+# Legalization moves the cells between the decode register and the tiles,
+# so timing is repaired once more on legal sites.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement -incremental
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
