@@ -18,6 +18,7 @@ module xlu_tb;
   localparam int          PCLK_PERIOD_PS  = 10000;
   localparam int          RESET_LENGTH_PS = 40000;
   localparam int          CASE_COUNT      = 128;
+  localparam int          INITIAL_STYLES  = 4;
   localparam int          WATCHDOG_NS     = 60000;
 
   // ==========================================================================
@@ -128,6 +129,7 @@ module xlu_tb;
   wave_t        case_merge [CASE_COUNT];
   wave_t        case_result [CASE_COUNT];
   int           case_of_beat [longint];
+  int           cases_compared;
 
   // pclk starts at a phase of its own in every run
   function automatic int phase_of(string name);
@@ -167,9 +169,11 @@ module xlu_tb;
       fail($sformatf("cycle %0d tag %h res_data lane %0d is %h, expected %h (%0d lanes wrong, %s from beat %0d)",
                      cycle, expected.tag, first_lane, res_data[32*first_lane +: 32],
                      expected.data[32*first_lane +: 32], wrong, kind_name(expected.kind), expected.beat));
-    if (case_of_beat.exists(expected.beat) &&
-        res_data !== case_result[case_of_beat[expected.beat]])
-      fail($sformatf("cycle %0d res_data differs from vector %0d", cycle, case_of_beat[expected.beat]));
+    if (case_of_beat.exists(expected.beat)) begin
+      cases_compared++;
+      if (res_data !== case_result[case_of_beat[expected.beat]])
+        fail($sformatf("cycle %0d res_data differs from vector %0d", cycle, case_of_beat[expected.beat]));
+    end
   endfunction
 
   function automatic void compare_value(value_t expected);
@@ -178,9 +182,11 @@ module xlu_tb;
     if (expected.known && red_data !== expected.data)
       fail($sformatf("cycle %0d tag %h red_data %h, expected %h (beat %0d)",
                      cycle, expected.tag, red_data, expected.data, expected.beat));
-    if (case_of_beat.exists(expected.beat) &&
-        red_data !== case_result[case_of_beat[expected.beat]][31:0])
-      fail($sformatf("cycle %0d red_data differs from vector %0d", cycle, case_of_beat[expected.beat]));
+    if (case_of_beat.exists(expected.beat)) begin
+      cases_compared++;
+      if (red_data !== case_result[case_of_beat[expected.beat]][31:0])
+        fail($sformatf("cycle %0d red_data differs from vector %0d", cycle, case_of_beat[expected.beat]));
+    end
   endfunction
 
   function automatic void check_outputs();
@@ -415,6 +421,13 @@ module xlu_tb;
       fail($sformatf("%s: STATUS reads %h, expected %h (open %h)", where, data, must, may));
   endtask
 
+  // traffic meant to break no pairing or entry rule
+  task automatic check_no_error(input string where);
+    if (model.status_set != 8'd0)
+      fail($sformatf("%s: bench traffic sets STATUS %h", where, model.status_set));
+    check_status(where);
+  endtask
+
   task automatic clear_status(input logic [7:0] bits);
     apb_write(ADDRESS_STATUS, {24'd0, bits});
     wait_not_busy("STATUS clear");
@@ -573,7 +586,7 @@ module xlu_tb;
     window_end   = window_start + 31 * 16;
     drain();
 
-    check_status("workload");
+    check_no_error("workload");
     $display("FIGURE results_per_cycle %0.3f", real'(window_outputs) / real'(window_end - window_start));
   endtask
 
@@ -645,7 +658,7 @@ module xlu_tb;
       stimulus.send(op, at + n, at + n + 3, stimulus.random_wave(0));
     end
     drain();
-    check_status("permute");
+    check_no_error("permute");
   endtask
 
   // ------------------------------------------------------------------------
@@ -658,74 +671,79 @@ module xlu_tb;
     longint      at;
     int          slot;
     logic [63:0] crossing;
+    int          rounds;
     crossing = (64'd1 << 15) | (64'd1 << 31) | (64'd1 << 47);
+    rounds   = (INITIAL_STYLES + MERGE_ENTRIES - 1) / MERGE_ENTRIES;
 
     load_entries();
 
-    // initial values in entries 0 to 3
-    sync_clk();
-    at = cycle + 3;
-    for (int e = 0; e < 4; e++)
-      stimulus.send(stimulus.load_operation(e), at + e, at + e + 2, stimulus.random_wave(e == 0 ? 0 : e));
-    drain();
+    // Every combiner meets initial values of all four styles, which takes
+    // two rounds with fewer than four merge entries.
+    for (int combiner = 0; combiner < 7; combiner++)
+      for (int round = 0; round < rounds; round++) begin
+        sync_clk();
+        at = cycle + 3;
+        for (int e = 0; e < MERGE_ENTRIES; e++)
+          stimulus.send(stimulus.load_operation(e), at + e, at + e + 2,
+                        stimulus.random_wave((e + round * MERGE_ENTRIES) % INITIAL_STYLES));
+        drain();
 
-    for (int combiner = 0; combiner < 7; combiner++) begin
-      sync_clk();
-      at   = cycle + 3;
-      slot = 0;
-      for (int family = 1; family <= 3; family++)
-        for (int init = 0; init < 2; init++)
-          for (int shape = 0; shape < 7; shape++) begin
-            op            = stimulus.random_operation(family == 3 ? KIND_REDUCE : KIND_SCAN);
-            op.code       = {3'(family), 3'(combiner)};
-            op.init       = init;
-            op.source     = $urandom_range(4, ENTRIES - 1);
-            op.load_en    = 1'b1;
-            op.load_entry = op.source;
-            op.merge      = $urandom_range(0, 3);
-            op.save_entry = $urandom_range(4, ENTRIES - 1);
-            op.scalar     = stimulus.random_word(combiner >= COMBINER_FMIN ? 2 : 0);
-            case (shape)
-              0: data = stimulus.random_wave(combiner >= COMBINER_FMIN ? 1 : 0);
-              1: begin
-                data    = stimulus.random_wave(2);
-                op.mask = '1;
-              end
-              2: begin
-                data    = stimulus.random_wave(2);
-                op.mask = '0;
-              end
-              3: begin
-                data    = stimulus.crossing_wave(3'(combiner));
-                op.mask = '1;
-              end
-              4: begin
-                data    = stimulus.crossing_wave(3'(combiner));
-                op.mask = {$urandom, $urandom} | crossing;
-              end
-              5: begin
-                // NaNs only in inactive lanes
-                data    = stimulus.random_wave(1);
-                op.mask = {$urandom, $urandom};
-                for (int i = 0; i < LANES; i++)
-                  if (!op.mask[i] && $urandom_range(0, 1))
-                    data[32*i +: 32] = 32'h7FC0_0000 | $urandom_range(0, 3);
-              end
-              default: begin
-                data    = stimulus.random_wave(1);
-                op.mask = crossing >> (16 * $urandom_range(0, 2)) & crossing;
-              end
-            endcase
-            stimulus.send(op, at + slot, at + slot + 2 + combiner % 4, data);
-            slot++;
-          end
-      drain();
-    end
+        sync_clk();
+        at   = cycle + 3;
+        slot = 0;
+        for (int family = 1; family <= 3; family++)
+          for (int init = 0; init < 2; init++)
+            for (int shape = 0; shape < 7; shape++) begin
+              op            = stimulus.random_operation(family == 3 ? KIND_REDUCE : KIND_SCAN);
+              op.code       = {3'(family), 3'(combiner)};
+              op.init       = init;
+              op.source     = stimulus.source_entry();
+              op.load_en    = 1'b1;
+              op.load_entry = op.source;
+              op.merge      = stimulus.merge_entry();
+              op.save_entry = stimulus.source_entry();
+              op.scalar     = stimulus.random_word(combiner >= COMBINER_FMIN ? 2 : 0);
+              case (shape)
+                0: data = stimulus.random_wave(combiner >= COMBINER_FMIN ? 1 : 0);
+                1: begin
+                  data    = stimulus.random_wave(2);
+                  op.mask = '1;
+                end
+                2: begin
+                  data    = stimulus.random_wave(2);
+                  op.mask = '0;
+                end
+                3: begin
+                  data    = stimulus.crossing_wave(3'(combiner));
+                  op.mask = '1;
+                end
+                4: begin
+                  data    = stimulus.crossing_wave(3'(combiner));
+                  op.mask = {$urandom, $urandom} | crossing;
+                end
+                5: begin
+                  // NaNs only in inactive lanes
+                  data    = stimulus.random_wave(1);
+                  op.mask = {$urandom, $urandom};
+                  for (int i = 0; i < LANES; i++)
+                    if (!op.mask[i] && $urandom_range(0, 1))
+                      data[32*i +: 32] = 32'h7FC0_0000 | $urandom_range(0, 3);
+                end
+                default: begin
+                  data    = stimulus.random_wave(1);
+                  op.mask = crossing >> (16 * $urandom_range(0, 2)) & crossing;
+                end
+              endcase
+              stimulus.send(op, at + slot, at + slot + 2 + combiner % 4, data);
+              slot++;
+            end
+        drain();
+      end
 
     // new initial values, then one more mixed pass
     sync_clk();
     at = cycle + 3;
-    for (int e = 0; e < 4; e++)
+    for (int e = 0; e < MERGE_ENTRIES; e++)
       stimulus.send(stimulus.load_operation(e), at + e, at + e + 2, stimulus.random_wave(2));
     drain();
     sync_clk();
@@ -733,13 +751,13 @@ module xlu_tb;
     for (int n = 0; n < 48; n++) begin
       op            = stimulus.random_operation(n % 3 == 0 ? KIND_REDUCE : KIND_SCAN);
       op.load_en    = 1'b1;
-      op.source     = $urandom_range(4, ENTRIES - 1);
+      op.source     = stimulus.source_entry();
       op.load_entry = op.source;
-      op.merge      = $urandom_range(0, 3);
+      op.merge      = stimulus.merge_entry();
       stimulus.send(op, at + n, at + n + 3, stimulus.random_wave(2));
     end
     drain();
-    check_status("scan");
+    check_no_error("scan");
   endtask
 
   // ------------------------------------------------------------------------
@@ -756,6 +774,7 @@ module xlu_tb;
     operation_t op;
     longint     at;
     logic [3:0] tag;
+    logic [3:0] witness;
 
     load_entries();
 
@@ -889,29 +908,32 @@ module xlu_tb;
     drain();
     after_error("undefined code and entry");
 
-    // permute due with a scan, and after a reduction or a null scan
+    // Permute due with a scan, and after a reduction or a null scan. The
+    // operations that follow leave the witness entry alone, so the last one
+    // reads it as the scan saved it.
     sync_clk();
     at            = cycle + 3;
+    witness       = $urandom_range(0, ENTRIES - 1);
     op            = stimulus.random_operation(KIND_SCAN);
     op.save_en    = 1'b1;
-    op.save_entry = 4'd3;
+    op.save_entry = witness;
     stimulus.send(op, at, at + 2, stimulus.random_wave(0));
     op            = stimulus.random_operation(KIND_PERMUTE);
     op.save_en    = 1'b1;
-    op.save_entry = 4'd3;
+    op.save_entry = witness;
     op.mask       = '1;
     stimulus.send(op, at + CONFLICT_BEATS, at + CONFLICT_BEATS + 2, stimulus.random_wave(0));
-    op = stimulus.random_operation(KIND_REDUCE);
+    op = stimulus.sparing_operation(KIND_REDUCE, witness);
     stimulus.send(op, at + 11, at + 13, stimulus.random_wave(0));
-    op = stimulus.random_operation(KIND_PERMUTE);
+    op = stimulus.sparing_operation(KIND_PERMUTE, witness);
     stimulus.send(op, at + 11 + CONFLICT_BEATS, at + 13 + CONFLICT_BEATS, stimulus.random_wave(0));
-    op        = stimulus.random_operation(KIND_SCAN);
+    op        = stimulus.sparing_operation(KIND_SCAN, witness);
     op.merge  = 4'd15;
     stimulus.send(op, at + 22, at + 24, stimulus.random_wave(0));
-    op = stimulus.random_operation(KIND_PERMUTE);
+    op = stimulus.sparing_operation(KIND_PERMUTE, witness);
     stimulus.send(op, at + 22 + CONFLICT_BEATS, at + 24 + CONFLICT_BEATS, stimulus.random_wave(0));
-    op            = stimulus.random_operation(KIND_PERMUTE);
-    op.source     = 4'd3;
+    op            = stimulus.sparing_operation(KIND_PERMUTE, witness);
+    op.source     = witness;
     op.code       = {FAMILY_PERMUTE, VARIANT_XOR};
     op.kscalar    = 1'b0;
     op.imm        = 8'd0;
@@ -930,6 +952,7 @@ module xlu_tb;
     longint     at;
     int         reach;
     int         kind;
+    logic [3:0] target;
 
     load_entries();
 
@@ -939,21 +962,23 @@ module xlu_tb;
       reach = older ? SCAN_READ_C + 1 : PERMUTE_READ_C + 1;
       for (int distance = 1; distance <= reach; distance++) begin
         sync_clk();
-        at = cycle + 3;
-        stimulus.send(stimulus.load_operation(2), at, at + 2, stimulus.random_wave(0));
-        stimulus.send(stimulus.merging_operation(kind, 2), at + 1, at + 3, stimulus.random_wave(0));
-        stimulus.send(stimulus.loading_operation(2), at + 2, at + 3 + distance, stimulus.random_wave(0));
+        at     = cycle + 3;
+        target = stimulus.merge_entry();
+        stimulus.send(stimulus.load_operation(target), at, at + 2, stimulus.random_wave(0));
+        stimulus.send(stimulus.merging_operation(kind, target), at + 1, at + 3, stimulus.random_wave(0));
+        stimulus.send(stimulus.loading_operation(target), at + 2, at + 3 + distance, stimulus.random_wave(0));
         drain();
       end
     end
 
     // its own W0 into its merge entry
     sync_clk();
-    at = cycle + 3;
+    at     = cycle + 3;
+    target = stimulus.merge_entry();
     for (int n = 0; n < 4; n++) begin
-      op            = stimulus.merging_operation(n % 2 ? KIND_SCAN : KIND_PERMUTE, 2);
+      op            = stimulus.merging_operation(n % 2 ? KIND_SCAN : KIND_PERMUTE, target);
       op.load_en    = 1'b1;
-      op.load_entry = 4'd2;
+      op.load_entry = target;
       stimulus.send(op, at + 4 * n, at + 4 * n + 2, stimulus.random_wave(0));
     end
     drain();
@@ -965,10 +990,12 @@ module xlu_tb;
           if (older == 1 && younger == 0 && distance == CONFLICT_BEATS)
             continue;
           sync_clk();
-          at = cycle + 3;
-          stimulus.send(stimulus.saving_operation(older ? KIND_SCAN : KIND_PERMUTE, 3), at, at + 2, stimulus.random_wave(0));
-          stimulus.send(stimulus.merging_operation(younger ? KIND_SCAN : KIND_PERMUTE, 3), at + distance, at + 2 + distance,
-               stimulus.random_wave(0));
+          at     = cycle + 3;
+          target = stimulus.merge_entry();
+          stimulus.send(stimulus.saving_operation(older ? KIND_SCAN : KIND_PERMUTE, target), at, at + 2,
+                        stimulus.random_wave(0));
+          stimulus.send(stimulus.merging_operation(younger ? KIND_SCAN : KIND_PERMUTE, target), at + distance,
+                        at + 2 + distance, stimulus.random_wave(0));
           drain();
         end
 
@@ -977,10 +1004,12 @@ module xlu_tb;
       reach = older ? SCAN_LATENCY + 1 : PERMUTE_LATENCY + 1;
       for (int distance = 1; distance <= reach; distance++) begin
         sync_clk();
-        at = cycle + 3;
-        stimulus.send(stimulus.saving_operation(older ? KIND_SCAN : KIND_PERMUTE, 1), at, at + 2, stimulus.random_wave(0));
-        stimulus.send(stimulus.loading_operation(1), at + 1, at + 2 + distance, stimulus.random_wave(0));
-        stimulus.send(stimulus.reading_operation(1), at + 30, at + 32, stimulus.random_wave(0));
+        at     = cycle + 3;
+        target = stimulus.merge_entry();
+        stimulus.send(stimulus.saving_operation(older ? KIND_SCAN : KIND_PERMUTE, target), at, at + 2,
+                      stimulus.random_wave(0));
+        stimulus.send(stimulus.loading_operation(target), at + 1, at + 2 + distance, stimulus.random_wave(0));
+        stimulus.send(stimulus.reading_operation(target), at + 30, at + 32, stimulus.random_wave(0));
         drain();
       end
     end
@@ -988,15 +1017,16 @@ module xlu_tb;
     // read A in the cycle of a W1
     for (int distance = 4; distance <= 8; distance++) begin
       sync_clk();
-      at = cycle + 3;
-      stimulus.send(stimulus.saving_operation(KIND_PERMUTE, 5), at, at + 2, stimulus.random_wave(0));
-      stimulus.send(stimulus.reading_operation(5), at + 1, at + 2 + distance, stimulus.random_wave(0));
+      at     = cycle + 3;
+      target = stimulus.merge_entry();
+      stimulus.send(stimulus.saving_operation(KIND_PERMUTE, target), at, at + 2, stimulus.random_wave(0));
+      stimulus.send(stimulus.reading_operation(target), at + 1, at + 2 + distance, stimulus.random_wave(0));
       drain();
     end
 
     // random traffic with every rule ignored
     stream(160, 3);
-    check_status("ordering");
+    check_no_error("ordering");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1258,15 +1288,15 @@ module xlu_tb;
       fail("vectors are missing");
 
     load_entries();
-    for (int first = 0; first < CASE_COUNT; first += 4) begin
+    for (int first = 0; first < CASE_COUNT; first += MERGE_ENTRIES) begin
       sync_clk();
       at   = cycle + 3;
       slot = 0;
-      for (int n = first; n < first + 4; n++) begin
-        stimulus.send(stimulus.load_operation(n % 4), at + slot, at + slot + 2, case_merge[n]);
+      for (int n = first; n < first + MERGE_ENTRIES && n < CASE_COUNT; n++) begin
+        stimulus.send(stimulus.load_operation(n % MERGE_ENTRIES), at + slot, at + slot + 2, case_merge[n]);
         slot++;
       end
-      for (int n = first; n < first + 4; n++) begin
+      for (int n = first; n < first + MERGE_ENTRIES && n < CASE_COUNT; n++) begin
         op            = stimulus.idle_operation();
         op.mask       = case_control[n][127:64];
         op.scalar     = case_control[n][63:32];
@@ -1274,10 +1304,10 @@ module xlu_tb;
         op.code       = case_control[n][23:18];
         op.kscalar    = case_control[n][17];
         op.init       = case_control[n][16];
-        op.source     = 4'(4 + n % 4);
+        op.source     = 4'(MERGE_ENTRIES + n % SOURCE_ENTRIES);
         op.load_en    = 1'b1;
         op.load_entry = op.source;
-        op.merge      = 4'(n % 4);
+        op.merge      = 4'(n % MERGE_ENTRIES);
         op.save_en    = 1'b0;
         // nine apart, so no permute is due with a scan
         stimulus.send(op, at + slot, at + slot + 8, case_source[n]);
@@ -1286,7 +1316,9 @@ module xlu_tb;
       end
       drain();
     end
-    check_status("cases");
+    if (cases_compared != CASE_COUNT)
+      fail($sformatf("%0d of %0d vectors compared", cases_compared, CASE_COUNT));
+    check_no_error("cases");
   endtask
 
   // ==========================================================================
@@ -1346,6 +1378,7 @@ module xlu_tb;
     window_outputs  = 0;
     results_seen    = 0;
     values_seen     = 0;
+    cases_compared  = 0;
     rst_n           = 1'b0;
     presetn         = 1'b0;
     bus_op_valid    = 1'b0;

@@ -13,6 +13,10 @@ package xlu_tb_stimulus_pkg;
     wave_t      data;
   } beat_t;
 
+  // merge entries below, source entries above
+  localparam int MERGE_ENTRIES  = ENTRIES / 2;
+  localparam int SOURCE_ENTRIES = ENTRIES - MERGE_ENTRIES;
+
   int    failures      = 0;
   string first_failure = "";
 
@@ -145,6 +149,14 @@ package xlu_tb_stimulus_pkg;
       op.save_entry = $urandom_range(0, ENTRIES - 1);
       op.mask       = random_mask();
       return op;
+    endfunction
+
+    function logic [3:0] merge_entry();
+      return $urandom_range(0, MERGE_ENTRIES - 1);
+    endfunction
+
+    function logic [3:0] source_entry();
+      return $urandom_range(MERGE_ENTRIES, ENTRIES - 1);
     endfunction
 
     function int data_style(operation_t op);
@@ -306,7 +318,7 @@ package xlu_tb_stimulus_pkg;
       op.init    = 1'b1;
       op.load_en = 1'b0;
       op.save_en = 1'b0;
-      op.source  = $urandom_range(4, ENTRIES - 1);
+      op.source  = source_entry();
       return op;
     endfunction
 
@@ -326,7 +338,18 @@ package xlu_tb_stimulus_pkg;
       op.save_entry = entry;
       op.load_en    = 1'b0;
       op.mask       = {$urandom, $urandom};
-      op.source     = $urandom_range(4, ENTRIES - 1);
+      op.source     = source_entry();
+      return op;
+    endfunction
+
+    // an operation whose W0 and W1 leave one entry alone
+    function operation_t sparing_operation(int kind, int entry);
+      operation_t op;
+      op = random_operation(kind);
+      if (op.load_entry == entry)
+        op.load_entry = 4'((entry + $urandom_range(1, ENTRIES - 1)) % ENTRIES);
+      if (op.save_entry == entry)
+        op.save_entry = 4'((entry + $urandom_range(1, ENTRIES - 1)) % ENTRIES);
       return op;
     endfunction
 
