@@ -10,6 +10,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+
+# abstracts of hardened blocks, for a level above them
+block_lefs = sys.argv[3:]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # platform views, read in place
@@ -17,6 +20,8 @@ lef_dir = os.path.join(platform, "lef")
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 for flavour in ("L", "R", "SL"):
     lef_files.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"))
+
+lef_files += block_lefs
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -29,7 +34,7 @@ options.lefdef_config = config
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 # layer colours by name: cell outlines, supply straps and tile pins
-colours = {"OUTLINE": 0x5070b0, "M5": 0xd04040, "M4.PIN": 0x20a040, "M5.PIN": 0xe0a000}
+colours = {"OUTLINE": 0x5070b0, "M5": 0xd04040, "M4.PIN": 0x20a040, "M5.PIN": 0xe0a000, "M9": 0xb040b0}
 layout = view.cellview(0).layout()
 view.clear_layers()
 for index in layout.layer_indexes():

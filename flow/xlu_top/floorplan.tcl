@@ -51,8 +51,10 @@ proc snap {value step direction} {
 # Outline
 # ----------------------------------------------------------------------------
 
+# Rows are placed from the north and each snaps to a track-aligned origin
+# up to 2.16 um away, so the height holds that much for the south margin.
 set die_height [snap [expr {2 * [dbu $edge_margin] + $array_rows * $tile_height \
-  + ($array_rows - 1) * [dbu $channel_width]}] $row_height 1]
+  + ($array_rows - 1) * [dbu $channel_width] + [dbu 2.16]}] $row_height 1]
 
 # ----------------------------------------------------------------------------
 # Tile origins on the site grid with their pins on track

@@ -85,3 +85,14 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place.sha
 top-check: $(TOP)/3_place.odb $(TILE)/3_place.odb
 	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py \
 	  --top $(TOP)/3_place.odb --tile $(TILE)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Top picture
+# ----------------------------------------------------------------------------
+
+.PHONY: top-picture
+top-picture: $(TOP)/placed.png
+
+$(TOP)/placed.png: $(TOP)/3_place.odb flow/lib/picture.py
+	DESIGN=xlu_top STAGE_DB=3_place $(OPENROAD) -no_init -exit -threads 4 flow/lib/write_def.tcl > $(TOP)/logs/5_def.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/3_place.def $@ $(TILE)/views/xlu_tile.lef > $(TOP)/logs/5_picture.log 2>&1
