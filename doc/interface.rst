@@ -225,14 +225,14 @@ operation's beat (cycle 0).
    W1      ``op_save_entry``   8 (permute), 16 (scan)      result into the entry, active lanes
    ======  ==================  ==========================  ================================
 
-A write in cycle *c* takes effect at the end of cycle *c*. A read in cycle
-*c* returns the entry as written at the end of cycle *c*, so a read in the
-cycle of a write returns the written value. When W0 and W1 write one lane of
-one entry in the same cycle, W0 (the younger operation) wins. W1 writes the value that
-the result register holds in its cycle, which is the cycle in which the
-result is on ``res_``. W0 writes only
-when ``op_load_en`` is 1, and W1 only when ``op_save_en`` is 1 and the
-result is delivered. Register-file contents are not reset.
+A write in cycle *c* takes effect at the end of cycle *c*. A read in cycle *c*
+returns the entry as written at the end of cycle *c*, so a read in the cycle
+of a write returns the written value. When W0 and W1 write one lane of one
+entry in the same cycle, W0 (the younger operation) wins. W1 writes the value
+that the result register holds in its cycle, which is the cycle in which the
+result is on ``res_``. W0 writes only when ``op_load_en`` is 1, and W1 only
+when ``op_save_en`` is 1 and the result is delivered. Register-file contents
+are not reset.
 
 To use the beat itself as the source, an operation sets ``op_load_en`` and
 names the same entry in ``op_load_entry`` and ``op_source``.
@@ -302,11 +302,12 @@ its cycle:
 
 The operation at the head is decoded when it was in the queue at the start of
 the previous cycle and at most one operation ahead of it left the queue in
-that cycle. An operation sent two or more cycles before its beat is
-therefore decoded, except the next one after a beat whose step 1 removed
-operations, which is discarded as undecoded if its beat follows at once. Operations leave the queue in tag order as
-long as the scheduler keeps its tags consecutive. Beats are ignored, with no status, while
-``CTRL.ENABLE`` is 0 in the core or the core is in reset.
+that cycle. An operation sent two or more cycles before its beat is therefore
+decoded, except the next one after a beat whose step 1 removed operations,
+which is discarded as undecoded if its beat follows at once. Operations leave
+the queue in tag order as long as the scheduler keeps its tags consecutive.
+Beats are ignored, with no status, while ``CTRL.ENABLE`` is 0 in the core or
+the core is in reset.
 
 5.4 Results due in one cycle
 ----------------------------
