@@ -58,8 +58,13 @@ mapping at SS.
 - Clock trees, scan chain stitching, routing, fill, GDS, abstracts from the
   routed tile, and every sign-off check that needs them (timing with
   parasitics, clocks, power, IR drop, DRC, LVS, equivalence, crossings).
-- Coverage and gate-level simulation have not been run. Mutants run in CI
-  from this landing; their score is in the CI log.
+- Coverage and gate-level simulation have not been run. Mutants run in CI.
+  The tile's run catches 30 of 30 mutants and 19 of 20 in control logic (the
+  survivor, `reset_q` stuck at 0 on the scan stage valid, needs a better
+  test). The top's run cannot start, because with no mutant on seven of the
+  ten bench runs fail on the RTL as Yosys reads it, while the RTL as written
+  passes all ten. The cause is not found, and the item stands in
+  `signoff/pending`.
 - The tile port budgets in `constraints/xlu_tile_func.sdc` were planned for
   an 81 um tile and are not yet re-derived for the 94 um tile that the flow
   built; the specification's port-budget table and the SDC differ in some
@@ -85,6 +90,7 @@ The test command, run by CI:
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants` at both levels, the tile flow through global
 placement, `signoff run --early` at both levels and the floorplan check.
+On a clean clone it took 11 minutes 55 seconds on 15 cores.
 
 Other targets: `make tile-place`, `make tile-views`, `make top-place`,
 `make top-picture`, `make all`. Every stage reruns only when the content of
