@@ -205,16 +205,20 @@ module xlu_op_queue
   // ==========================================================================
 
   // Positions past the new count are not present, so every one of them may
-  // take the arriving tag.
+  // take the arriving tag. The source position is held in an unsigned
+  // variable because a size cast of an int stays signed, and 3'(4) to 3'(7)
+  // would then index below zero.
   always_comb begin
     logic [3:0] moved;
+    logic [2:0] position;
 
     order_next = '0;
     for (int r = 0; r <= DEPTH; r++) begin
       for (int p = 0; p < DEPTH; p++) begin
-        moved = op_entry.tag;
+        moved    = op_entry.tag;
+        position = 3'(p + r);
         if ((p + r < DEPTH) && (4'(p + r) < count)) begin
-          moved = position_tag[3'(p + r)];
+          moved = position_tag[position];
         end
         order_next[p] = order_next[p] | ({4{chosen.removed[r]}} & moved);
       end
