@@ -20,6 +20,7 @@ module xlu_tb;
   localparam int          CASE_COUNT      = 128;
   localparam int          INITIAL_STYLES  = 4;
   localparam int          WATCHDOG_NS     = 60000;
+  localparam int          RESET_SETTLE    = 8;
 
   // ==========================================================================
   // Unit under test
@@ -131,6 +132,15 @@ module xlu_tb;
   int           case_of_beat [longint];
   int           cases_compared;
 
+  // result and value registers held through a core reset
+  bit           hold_armed;
+  longint       hold_from;
+  bit           hold_result;
+  bit           hold_value;
+  wave_t        held_data;
+  logic [63:0]  held_mask;
+  logic [31:0]  held_value;
+
   // pclk starts at a phase of its own in every run
   function automatic int phase_of(string name);
     int sum;
@@ -237,12 +247,42 @@ module xlu_tb;
       window_outputs += int'(res_valid) + int'(red_valid);
   endfunction
 
+  // No stage valid survives a core reset to load the result or reduction
+  // registers, so res_data, res_mask and red_data hold from RESET_SETTLE
+  // cycles after rst_n falls until the first result after release. That
+  // start leaves the tiles' reset registers a few cycles past the valid bound.
+  function automatic void check_held_outputs();
+    if (!hold_armed || cycle < hold_from)
+      return;
+    if (cycle == hold_from) begin
+      held_data   = res_data;
+      held_mask   = res_mask;
+      held_value  = red_data;
+      hold_result = 1'b1;
+      hold_value  = 1'b1;
+      return;
+    end
+    if (res_valid === 1'b1)
+      hold_result = 1'b0;
+    if (red_valid === 1'b1)
+      hold_value = 1'b0;
+    if (hold_result && (res_data !== held_data || res_mask !== held_mask))
+      fail($sformatf("cycle %0d res_data or res_mask changes with no result, %0d cycles after the core reset",
+                     cycle, cycle - hold_from + RESET_SETTLE));
+    if (hold_value && red_data !== held_value)
+      fail($sformatf("cycle %0d red_data changes with no value, %0d cycles after the core reset",
+                     cycle, cycle - hold_from + RESET_SETTLE));
+    if (!hold_result && !hold_value)
+      hold_armed = 1'b0;
+  endfunction
+
   // Inputs change on the edge after it has sampled them, so the model sees
   // exactly what the unit samples.
   always @(posedge clk) begin
     cycle++;
     stimulus.now = cycle;
     check_outputs();
+    check_held_outputs();
     model.step(cycle, bus_op_valid, bus_op, opnd_valid, opnd_tag, opnd_data);
 
     if (stimulus.scheduled_op.exists(cycle + 1)) begin
@@ -464,6 +504,10 @@ module xlu_tb;
     stimulus.scheduled_beat.delete();
     stimulus.beat_kind.delete();
     model.core_reset();
+    hold_armed  = 1'b1;
+    hold_from   = cycle + RESET_SETTLE;
+    hold_result = 1'b0;
+    hold_value  = 1'b0;
   endtask
 
   // edge E1 after rst_n rises, then E4 ignored and E5 accepted
@@ -1379,6 +1423,10 @@ module xlu_tb;
     results_seen    = 0;
     values_seen     = 0;
     cases_compared  = 0;
+    hold_armed      = 1'b0;
+    hold_from       = 0;
+    hold_result     = 1'b0;
+    hold_value      = 1'b0;
     rst_n           = 1'b0;
     presetn         = 1'b0;
     bus_op_valid    = 1'b0;
