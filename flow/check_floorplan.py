@@ -19,6 +19,8 @@ UTILIZATION_SPAN_PCT = 1.0
 TILE_TOP_LAYER = "M5"
 TOP_TOP_LAYER = "M7"
 CHAINS_PER_TILE = 4
+TOP_CHAINS = 17
+CHAIN_LENGTH_SPAN = 2
 TILES = 16
 
 # frame edge of each tile port, from the tile pin budget of the plan; the
@@ -185,65 +187,6 @@ def check_tile(block, tech, settings, findings):
         if layer_number(tech, layer) > top_level:
             findings.fail(f"tile signal wiring on {layer}, above {TILE_TOP_LAYER}")
 
-    check_chains(block, findings)
-
-
-def chain_successors(net):
-    """Next hops of a chain: scan inputs, buffers and inverters, chain outputs."""
-    hops = []
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        master = iterm.getInst().getMaster().getName()
-        pin = iterm.getMTerm().getName()
-        if pin == "SI" or re.match(r"(BUF|INV|HB|DLL)", master):
-            hops.append(iterm)
-    return hops
-
-
-def check_chains(block, findings):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    inputs = sorted((b for b in block.getBTerms() if b.getName().startswith("scan_in")), key=lambda b: b.getName())
-    stitched = [b for b in inputs if b.getNet() is not None and chain_successors(b.getNet())]
-    if not stitched:
-        findings.note(f"scan chains not stitched yet ({len(scan_flops)} scan flops, "
-                      f"scan_in drives nothing): chain count not judged")
-        return
-    if len(inputs) != CHAINS_PER_TILE:
-        findings.fail(f"tile has {len(inputs)} scan inputs, {CHAINS_PER_TILE} chains expected")
-    on_chain = set()
-    complete = 0
-    for bterm in inputs:
-        net = bterm.getNet()
-        length = 0
-        ended = False
-        seen = set()
-        while net is not None and net.getId() not in seen:
-            seen.add(net.getId())
-            if any(b.getName().startswith("scan_out") for b in net.getBTerms()) and length > 0:
-                ended = True
-                break
-            hops = chain_successors(net)
-            if len(hops) != 1:
-                break
-            inst = hops[0].getInst()
-            if hops[0].getMTerm().getName() == "SI":
-                on_chain.add(inst.getName())
-                length += 1
-                output = inst.findITerm("QN") or inst.findITerm("Q")
-            else:
-                output = next((i for i in inst.getITerms() if i.isOutputSignal()), None)
-            net = output.getNet() if output is not None else None
-        if ended:
-            complete += 1
-            findings.note(f"chain from {bterm.getName()}: {length} flops")
-        else:
-            findings.fail(f"chain from {bterm.getName()} breaks after {length} flops")
-    if complete != CHAINS_PER_TILE:
-        findings.fail(f"tile has {complete} complete scan chains, {CHAINS_PER_TILE} expected")
-    left_out = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
-    if left_out:
-        findings.fail(f"{len(left_out)} scan flops lie on no chain, e.g. {left_out[:3]}")
 
 
 # ----------------------------------------------------------------------------
@@ -406,6 +349,272 @@ def check_top(block, tech, settings, findings):
 
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+class Netlist:
+    """Clock domains and synchronizer first stages, traced by structure."""
+
+    def __init__(self):
+        self.single = {}
+        self.roots = {}
+
+    def single_path(self, master):
+        name = master.getName()
+        if name not in self.single:
+            inputs = outputs = 0
+            for mterm in master.getMTerms():
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if mterm.getIoType() == "INPUT":
+                    inputs += 1
+                else:
+                    outputs += 1
+            self.single[name] = not master.isBlock() and inputs == 1 and outputs == 1
+        return self.single[name]
+
+    @staticmethod
+    def clock_gate(master):
+        return master.findMTerm("GCLK") is not None
+
+    def register(self, inst):
+        master = inst.getMaster()
+        return not master.isBlock() and master.findMTerm("CLK") is not None and not self.clock_gate(master)
+
+    @staticmethod
+    def driver(net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm
+        return None
+
+    @staticmethod
+    def signal_input(inst):
+        return next((i for i in inst.getITerms() if i.isInputSignal()), None)
+
+    @staticmethod
+    def signal_output(inst):
+        return next((i for i in inst.getITerms() if i.isOutputSignal()), None)
+
+    @staticmethod
+    def clock_pin(inst):
+        pin = inst.findITerm("CLK")
+        if pin is not None:
+            return pin
+        for iterm in inst.getITerms():
+            if iterm.getSigType() == "CLOCK" or iterm.getMTerm().getName().lower() == "clk":
+                return iterm
+        return None
+
+    def clock_root(self, net):
+        """Clock port behind a net, through buffers, inverters and clock gates."""
+        path = []
+        root = None
+        while root is None:
+            if net is None:
+                root = "open"
+                break
+            name = net.getName()
+            if name in self.roots:
+                root = self.roots[name]
+                break
+            path.append(name)
+            inputs = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
+            driver = self.driver(net)
+            if inputs:
+                root = inputs[0]
+            elif driver is None or len(path) > 256:
+                root = "open"
+            else:
+                inst = driver.getInst()
+                if self.clock_gate(inst.getMaster()):
+                    net = inst.findITerm("CLK").getNet()
+                elif self.single_path(inst.getMaster()):
+                    net = self.signal_input(inst).getNet()
+                else:
+                    root = f"logic at {inst.getName()}"
+        for name in path:
+            self.roots[name] = root
+        return root
+
+    def domain(self, inst):
+        pin = self.clock_pin(inst)
+        return self.clock_root(pin.getNet()) if pin is not None else "none"
+
+    def data_source(self, net):
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            inst = driver.getInst()
+            if inst.getMaster().isBlock() or self.register(inst):
+                return inst
+            if not self.single_path(inst.getMaster()):
+                return None
+            net = self.signal_input(inst).getNet()
+        return None
+
+    def first_stage(self, inst):
+        """A flop whose D comes, through buffers and inverters, from the other domain."""
+        pin = inst.findITerm("D")
+        source = self.data_source(pin.getNet()) if pin is not None else None
+        return source is not None and self.domain(source) != self.domain(inst)
+
+    def next_hops(self, net):
+        """Scan inputs, tile scan inputs and scan output ports that a net reaches through buffers."""
+        hops = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            hops += [("port", b) for b in net.getBTerms() if b.getName().startswith("scan_out")]
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if inst.getMaster().isBlock():
+                    if re.match(r"scan_in\[\d+\]$", pin):
+                        hops.append(("tile", iterm))
+                elif pin == "SI":
+                    hops.append(("flop", iterm))
+                elif self.single_path(inst.getMaster()):
+                    output = self.signal_output(inst)
+                    pending.append(output.getNet() if output is not None else None)
+        return hops
+
+
+def port_index(name):
+    found = re.search(r"\[(\d+)\]$", name)
+    return int(found.group(1)) if found else -1
+
+
+def read_chain_report(path):
+    """Tile chain lengths by chain from the stitching report."""
+    if not os.path.exists(path):
+        raise SystemExit(f"check_floorplan: chain report {path} not found")
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            row = re.match(r"\s*(\d+)\s+\S+\s+(\d+)\s+\d+\s", line)
+            if row:
+                lengths[int(row.group(1))] = int(row.group(2))
+    if not lengths:
+        raise SystemExit(f"check_floorplan: no chain rows in {path}")
+    return lengths
+
+
+def walk_chain(netlist, bterm, tile_lengths):
+    """Hops of the chain from a scan input port, its length, and its end or fault."""
+    hops = []
+    length = 0
+    seen = set()
+    net = bterm.getNet()
+    while True:
+        found = netlist.next_hops(net) if net is not None else []
+        if len(found) != 1:
+            fault = "ends in an open net" if not found else f"forks into {len(found)} hops"
+            return hops, length, None, fault
+        kind, pin = found[0]
+        if kind == "port":
+            if not hops:
+                return hops, length, None, f"reaches {pin.getName()} with no flops"
+            return hops, length, pin.getName(), None
+        inst = pin.getInst()
+        if kind == "flop":
+            key = inst.getName()
+            hops.append(("flop", inst, None))
+            output = inst.findITerm("QN") or inst.findITerm("Q")
+            length += 1
+        else:
+            chain = port_index(pin.getMTerm().getName())
+            key = f"{inst.getName()}/{chain}"
+            hops.append(("tile", inst, chain))
+            output = inst.findITerm(f"scan_out[{chain}]")
+            length += tile_lengths.get(chain, 0) if tile_lengths else 0
+        if key in seen:
+            return hops, length, None, f"loops back to {key}"
+        seen.add(key)
+        net = output.getNet() if output is not None else None
+
+
+def check_chains(block, findings, level, expected, required, tile_lengths=None):
+    """Follow every chain from scan_in to scan_out; return the lengths by chain."""
+    netlist = Netlist()
+    scan_flops = [inst for inst in block.getInsts()
+                  if not inst.getMaster().isBlock() and inst.getMaster().findMTerm("SI") is not None]
+    tiles = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    inputs = sorted((b for b in block.getBTerms() if b.getName().startswith("scan_in")),
+                    key=lambda b: port_index(b.getName()))
+    stitched = [b for b in inputs if b.getNet() is not None and netlist.next_hops(b.getNet())]
+    if not stitched:
+        text = f"{level} scan chains not stitched ({len(scan_flops)} scan flops, scan_in drives nothing)"
+        if required:
+            findings.fail(text)
+        else:
+            findings.note(f"{text}: chains not judged")
+        return {}
+    if len(inputs) != expected:
+        findings.fail(f"{level} has {len(inputs)} scan inputs, {expected} chains expected")
+    if tiles and tile_lengths is None:
+        findings.fail(f"{level} chains run through tiles whose chain lengths are unknown "
+                      f"(give --tile or --tile-chains)")
+    elif tiles and sorted(tile_lengths) != list(range(CHAINS_PER_TILE)):
+        findings.fail(f"tile chain lengths are given for chains {sorted(tile_lengths)}, "
+                      f"not for 0 to {CHAINS_PER_TILE - 1}")
+
+    on_chain = set()
+    tile_chains = set()
+    lengths = {}
+    domains = {}
+    for bterm in inputs:
+        name = bterm.getName()
+        hops, length, end, fault = walk_chain(netlist, bterm, tile_lengths)
+        on_chain.update(inst.getName() for kind, inst, _ in hops if kind == "flop")
+        if fault:
+            findings.fail(f"{level} chain from {name} {fault} after {len(hops)} hops")
+            continue
+        if port_index(end) != port_index(name):
+            findings.fail(f"{level} chain from {name} ends at {end}")
+        clocks = set()
+        for kind, inst, chain in hops:
+            clocks.add(netlist.domain(inst))
+            if kind == "tile":
+                tile_chains.add((inst.getName(), chain))
+        if len(clocks) != 1:
+            findings.fail(f"{level} chain from {name} mixes clocks {sorted(clocks)}")
+        for clock in clocks:
+            if block.findBTerm(clock) is None:
+                findings.fail(f"{level} chain from {name} holds flops whose clock reaches no port ({clock})")
+        kind, last, _ = hops[-1]
+        if kind == "flop" and netlist.first_stage(last):
+            findings.fail(f"{level} chain from {name} ends on synchronizer first stage {last.getName()}")
+        lengths[port_index(name)] = length
+        domains.setdefault(min(clocks), []).append(length)
+        crossed = sum(1 for hop in hops if hop[0] == "tile")
+        findings.note(f"{level} chain from {name}: {length} flops on {min(clocks)}"
+                      + (f", through {crossed} tile chains" if crossed else ""))
+
+    left_out = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
+    if left_out:
+        findings.fail(f"{len(left_out)} {level} scan flops lie on no chain, e.g. {left_out[:3]}")
+    for inst in tiles:
+        for chain in range(CHAINS_PER_TILE):
+            if (inst.getName(), chain) not in tile_chains:
+                findings.fail(f"chain {chain} of {inst.getName()} is on no {level} chain")
+    for clock, group in domains.items():
+        if len(group) > 1 and max(group) - min(group) > CHAIN_LENGTH_SPAN:
+            findings.fail(f"{level} chains on {clock} are {min(group)} to {max(group)} flops long, "
+                          f"more than {CHAIN_LENGTH_SPAN} apart")
+    return lengths
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -415,12 +624,16 @@ def main():
     parser.add_argument("--tile", help="placed tile, .odb or .def")
     parser.add_argument("--lef", action="append", default=[], help="LEF for a .def, technology first")
     parser.add_argument("--root", default=".", help="project root holding flow/")
+    parser.add_argument("--stitched", action="store_true",
+                        help="the databases are past scan stitching: every chain must be there")
+    parser.add_argument("--tile-chains", help="tile chain report, for the top's chain lengths without --tile")
     arguments = parser.parse_args()
     if not arguments.top and not arguments.tile:
         parser.error("give --top, --tile or both")
 
     findings = Findings()
     root = arguments.root
+    tile_lengths = None
 
     # the flow's own settings
     tile_layers = signal_top_layer(os.path.join(root, "flow/xlu_tile/place.tcl"))
@@ -434,12 +647,18 @@ def main():
         settings = read_settings(os.path.join(root, "flow/xlu_tile/setup.tcl"))
         db, block = read_block(arguments.tile, arguments.lef)
         check_tile(block, db.getTech(), settings, findings)
+        tile_lengths = check_chains(block, findings, "tile", CHAINS_PER_TILE, arguments.stitched)
     if arguments.top:
         settings = read_settings(os.path.join(root, "flow/xlu_top/setup.tcl"))
         if float(settings.get("channel_width", "99")) > 12.0:
             findings.fail(f"top flow channel width {settings.get('channel_width')} um is over 12 um")
         db, block = read_block(arguments.top, arguments.lef)
         check_top(block, db.getTech(), settings, findings)
+        if arguments.tile_chains:
+            tile_lengths = read_chain_report(arguments.tile_chains)
+        elif not arguments.tile or not tile_lengths:
+            tile_lengths = None
+        check_chains(block, findings, "top", TOP_CHAINS, arguments.stitched, tile_lengths)
 
     for text in findings.notes:
         print(f"note: {text}")

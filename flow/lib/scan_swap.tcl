@@ -43,10 +43,16 @@ foreach inst [$block getInsts] {
   dict incr swapped [$scan_master getName]
 }
 
-# Any flop left without a scan twin is an error.
+# Any flop left without a scan twin is an error, except the reset
+# synchronizers' flops with asynchronous clear. No scan flop has one, and
+# they stay off the chains (design review DR-18).
 set plain 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master_name]} {
+    dict incr swapped "$master_name (kept, asynchronous clear)"
+    continue
+  }
   if {[string match DFF* $master_name] || [string match DHL* $master_name] || [string match DLL* $master_name]} {
     puts "scan_swap: [$inst getName] ($master_name) has no scan flop"
     incr plain

@@ -22,6 +22,9 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M2-M5 0.25
 
   global_placement -timing_driven -routability_driven -density $place_density
+
+  # Chains are stitched by placed location before any repair.
+  source flow/lib/scan_stitch.tcl
   estimate_parasitics -placement
 
   save_stage 3_1_gpl

@@ -12,6 +12,9 @@ read_liberty $::env(TILE_LIB)
 read_verilog $out_dir/1_synth.v
 link_design $design_name
 
+# scan flops
+source flow/lib/scan_swap.tcl
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set tech  [$db getTech]

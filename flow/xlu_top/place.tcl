@@ -32,6 +32,9 @@ foreach port {scan_en test_mode} {
 # The floorplan's blockages over the tiles and their halos keep every cell
 # in the strip, the channels and the margins.
 global_placement -timing_driven -density $place_density
+
+# Chains are stitched by placed location before any repair.
+source flow/lib/scan_stitch.tcl
 estimate_parasitics -placement
 
 save_stage 3_1_gpl
