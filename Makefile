@@ -52,7 +52,8 @@ endef
 
 OPENROAD_RUN  = DESIGN=xlu_tile SDC_FILE=$(TILE_SDC) $(OPENROAD) -no_init -exit -threads 4
 
-.PHONY: all FORCE tile-synth tile-floorplan tile-gpl tile-place tile-views tile-picture clean-tile
+.PHONY: all FORCE tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route \
+        tile-final tile-gds tile-views tile-picture clean-tile
 FORCE:
 
 all: tile-views tile-picture
@@ -111,7 +112,7 @@ $(TILE)/2_floorplan.odb: $(STAMPS)/pdn.sha
 tile-gpl: $(TILE)/3_1_gpl.odb
 
 $(STAMPS)/gpl.sha: $(TILE)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/place.tcl $(TILE_SDC))
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/scan_stitch.tcl flow/xlu_tile/place.tcl $(TILE_SDC))
 
 $(TILE)/3_1_gpl.odb: $(STAMPS)/gpl.sha
 	$(call run,3_1_gpl,PLACE_STEP=global $(OPENROAD_RUN) flow/xlu_tile/place.tcl)
@@ -125,6 +126,58 @@ $(TILE)/3_place.odb: $(STAMPS)/dpl.sha
 	$(call run,3_2_dpl,PLACE_STEP=detail $(OPENROAD_RUN) flow/xlu_tile/place.tcl)
 
 # ----------------------------------------------------------------------------
+# Tile clock tree and routing
+# ----------------------------------------------------------------------------
+
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
+
+$(STAMPS)/cts.sha: $(TILE)/3_place.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/cts.tcl $(TILE_SDC))
+
+$(TILE)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call run,4_cts,$(OPENROAD_RUN) flow/xlu_tile/cts.tcl)
+
+$(STAMPS)/grt.sha: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/route.tcl $(TILE_SDC))
+
+$(TILE)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call run,5_1_grt,ROUTE_STEP=global $(OPENROAD_RUN) flow/lib/route.tcl)
+
+$(STAMPS)/route.sha: $(TILE)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/route.tcl)
+
+# Detailed routing is most of the run and takes eight threads.
+$(TILE)/5_2_route.odb: $(STAMPS)/route.sha
+	$(call run,5_2_route,ROUTE_STEP=detail FLOW_THREADS=8 $(OPENROAD_RUN) flow/lib/route.tcl)
+
+$(STAMPS)/final.sha: $(TILE)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/route.tcl $(TILE_SDC))
+
+$(TILE)/6_final.odb: $(STAMPS)/final.sha
+	$(call run,6_final,ROUTE_STEP=final $(OPENROAD_RUN) flow/lib/route.tcl)
+
+# ----------------------------------------------------------------------------
+# Layout streams
+# ----------------------------------------------------------------------------
+
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM       = $(PYTHON_EXE) flow/lib/stream.py --technology $(PLATFORM)/KLayout/asap7.lyt \
+                 $(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_GDS),--gds $(gds))
+
+$(STAMPS)/gds.sha: $(TILE)/6_final.odb FORCE
+	$(call stamp,$@,$(TILE)/6_final.def flow/lib/stream.py)
+
+$(TILE)/6_final.gds: $(STAMPS)/gds.sha
+	$(call run,6_gds,$(STREAM) --def $(TILE)/6_final.def --top xlu_tile --out $@)
+
+# ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
 
@@ -133,7 +186,7 @@ VIEW_CORNERS := ss tt ff
 
 tile-views: $(VIEWS)/xlu_tile.lef $(foreach c,$(VIEW_CORNERS),$(VIEWS)/xlu_tile_$(c).lib)
 
-$(STAMPS)/views.sha: $(TILE)/3_place.odb FORCE
+$(STAMPS)/views.sha: $(TILE)/6_final.odb FORCE
 	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/views.tcl $(TILE_SDC))
 
 $(VIEWS)/xlu_tile.lef: $(STAMPS)/views.sha
@@ -175,3 +228,22 @@ clean-tile:
 .PHONY: ci
 ci:
 	bash .ci/steps.sh
+
+# ----------------------------------------------------------------------------
+# Project checks on the final netlists
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan check-reset check-floorplan
+
+check-scan: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	python3 scripts/scan_shift.py $(TILE)/6_final.v --top xlu_tile --out build/checks/scan_tile
+	python3 scripts/scan_shift.py $(TOP)/6_final.v $(TILE)/6_final.v --top xlu_top --out build/checks/scan_top
+
+check-reset: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	python3 scripts/reset_xcheck.py --top $(TOP)/6_final.v --tile $(TILE)/6_final.v --out build/checks/reset
+
+# The 52% utilization holds for the placed tile; the tree, hold repair and
+# fill that follow are reported in the run table.
+check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
+	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py \
+	  --top $(TOP)/3_place.odb --tile $(TILE)/3_place.odb --stitched

@@ -45,9 +45,9 @@ step model python3 -m pytest -q model
 
 # function at both levels
 step top_function signoff_step "$out/top_function.out" signoff/xlu_top.toml \
-  --only lock,design,bench,mutants --out "$out/signoff/top_function"
+  --only lock,design,bench,coverage,mutants --out "$out/signoff/top_function"
 step tile_function signoff_step "$out/tile_function.out" signoff/xlu_tile.toml \
-  --only lock,design,bench,mutants --out "$out/signoff/tile_function"
+  --only lock,design,bench,coverage,mutants --out "$out/signoff/tile_function"
 
 # tile through global placement, with the flow's own stage checks
 step tile_gpl make tile-gpl
@@ -59,9 +59,12 @@ step top_synth make top-synth
 step top_early signoff_step "$out/top_early.out" signoff/xlu_top.toml \
   --early build/xlu_top/1_synth.v --out "$out/signoff/top_early"
 
+# no control output unknown after reset, four-state on both netlists
+step reset_xcheck python3 scripts/reset_xcheck.py --out build/ci/reset_xcheck
+
 # floorplan and scan targets of the placed tile
 step floorplan openroad -no_init -exit -python flow/check_floorplan.py \
-  --tile build/xlu_tile/3_1_gpl.odb
+  --tile build/xlu_tile/3_1_gpl.odb --stitched
 
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"

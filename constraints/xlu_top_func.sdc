@@ -63,9 +63,16 @@ set_load -pin_load $port_load [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Function holds scan_en and test_mode at 0, so the scan muxes pass D and
-# every clock gate follows its own enable.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# every clock gate follows its own enable. The flow leaves both free, so
+# that repair also buffers the scan enable and fixes hold on the shift
+# paths, and the tile's timing views keep the scan arcs.
+if {![info exists ::flow_test_free] || !$::flow_test_free} {
+  # test controls at their function values
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
+}
 
 # ----------------------------------------------------------------------------
 # Core clock interfaces

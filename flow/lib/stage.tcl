@@ -6,7 +6,7 @@
 source flow/lib/platform.tcl
 source flow/$::env(DESIGN)/setup.tcl
 
-set out_dir     build/$design_name
+set out_dir     [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design_name"}]
 set report_dir  $out_dir/reports
 set stage_start [clock milliseconds]
 file mkdir $report_dir
@@ -38,6 +38,27 @@ proc load_stage {name {corner ss}} {
   read_db $out_dir/$name.odb
 }
 
+# Setup is repaired at the slow corner and hold at the fast one, so the
+# stages from the clock tree on load both.
+proc load_stage_corners {name {corners {ss ff}}} {
+  global out_dir platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+
+    # hardened blocks, one view a corner, named with %c for the corner
+    if {[info exists ::env(MACRO_VIEWS)]} {
+      foreach view $::env(MACRO_VIEWS) {
+        read_liberty -corner $corner [string map [list %c $corner] $view]
+      }
+    }
+  }
+  read_db $out_dir/$name.odb
+}
+
 proc read_constraints {} {
   global rc_settings design_name
   set sdc_file $::env(SDC_FILE)
@@ -47,6 +68,7 @@ proc read_constraints {} {
 
   # A constraint that matches nothing, or an endpoint that none reaches,
   # stops the stage.
+  set ::flow_test_free 1
   utl::teeStringBegin
   read_sdc $sdc_file
   set sdc_messages [utl::teeStringEnd]
@@ -163,12 +185,11 @@ proc report_stage {name {timing 1}} {
   set figures [design_figures]
   set wns "-"
   set tns "-"
+  set hold "-"
   if {$timing} {
-    set wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    set wns [format %+.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     set tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-    if {$wns > 0} {
-      set wns "+$wns"
-    }
+    set hold [format %+.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
       -fields {fanout cap slew} -digits 1 > $report_dir/$name.paths.rpt
     report_stage_pairs $report_dir/$name.stages.rpt
@@ -179,19 +200,66 @@ proc report_stage {name {timing 1}} {
   regexp {VmHWM:\s+(\d+)} [read $channel] -> peak_kb
   close $channel
 
-  set line [format "%-14s %8s %10s %7d %9.1f %6.1f %6.1f %7.0f %7.0f" $name $wns $tns \
+  set line [format "%-14s %8s %10s %8s %7d %9.1f %6.1f %6.1f %7.0f %7.0f" $name $wns $tns $hold \
     [dict get $figures cells] [dict get $figures cell_area] \
     [dict get $figures utilization] [dict get $figures slvt_share] \
     $seconds [expr {$peak_kb / 1024.0}]]
   set record $out_dir/runs.txt
   if {![file exists $record]} {
     set channel [open $record w]
-    puts $channel [format "%-14s %8s %10s %7s %9s %6s %6s %7s %7s" stage wns_ps tns_ps \
-      cells area_um2 util_% slvt_% time_s mem_mb]
+    puts $channel [format "%-14s %8s %10s %8s %7s %9s %6s %6s %7s %7s" stage wns_ps tns_ps \
+      hold_ps cells area_um2 util_% slvt_% time_s mem_mb]
     close $channel
   }
   set channel [open $record a]
   puts $channel $line
   close $channel
   puts $line
+}
+
+# Latency and skew of every clock at its register pins, a corner at a time.
+proc report_clock_tree_figures {file {scenes {ss ff}}} {
+  set channel [open $file w]
+  close $channel
+  foreach scene $scenes {
+    set channel [open $file a]
+    puts $channel "corner $scene"
+    close $channel
+    report_clock_latency -scenes $scene >> $file
+    report_clock_skew -setup -scenes $scene >> $file
+    report_clock_skew -hold -scenes $scene >> $file
+  }
+}
+
+# Congested global-routing cells and detailed-routing violations, counted
+# from the tools' marker reports.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc report_overflow {file} {
+  global out_dir
+  set line [format "overflow: %d congested gcells in %s" [count_markers $file] $file]
+  puts $line
+  set channel [open $out_dir/runs.txt a]
+  puts $channel $line
+  close $channel
+}
+
+proc report_drc_count {file} {
+  global out_dir
+  if {![file exists $file]} {
+    error "routing violation report $file not written"
+  }
+  set line [format "drc: %d routing violations in %s" [count_markers $file] $file]
+  puts $line
+  set channel [open $out_dir/runs.txt a]
+  puts $channel $line
+  close $channel
 }

@@ -30,7 +30,8 @@ load_stage $view_stage $view
 # write_timing_model counts a port's driving cell into every arc, so the
 # constraints are read with their port driver set to none.
 set port_driver ""
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+read_spef $out_dir/$view_stage.spef
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
   $view_dir/${design_name}_$view.lib

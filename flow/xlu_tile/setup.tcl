@@ -65,10 +65,40 @@ set strap_offset     5.4
 # ----------------------------------------------------------------------------
 
 set place_density    0.60
-set thread_count     4
+set thread_count     [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_core_chains   4
+set scan_core_clock    clk
+set scan_length_span   2
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 30
+set setup_margin           30
+set hold_margin            10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set signal_layers          M2-M5
+set clock_layers           M4-M5
+set route_adjustments      {M2-M5 0.25}
+set fill_cells             {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                            DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                            FILLERxp5_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-set view_stage       3_place
+set view_stage       6_final

@@ -75,4 +75,32 @@ set m9_resistance    8.9e-3
 
 set place_density    0.60
 set port_buffer      BUFx2_ASAP7_75t_L
-set thread_count     4
+set thread_count     [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chain c runs through the four chains of tile c; the APB clock's flops
+# take the chain after the last.
+set scan_core_chains   16
+set scan_tile_chains   4
+set scan_tile_instance {g_tile\[%d\].u_tile}
+set scan_tile_report   build/xlu_tile/reports/scan_chains.rpt
+set scan_core_clock    clk
+set scan_apb_clock     pclk
+set scan_length_span   2
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# The tiles own M1 to M5 under their outlines; the top routes to M7.
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+set route_adjustments      {M2-M5 0.25 M6-M7 0.20}
+set fill_cells             {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                            DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                            FILLERxp5_ASAP7_75t_L}
+set setup_margin           30
+set hold_margin            10

@@ -49,7 +49,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth.sha | $(UNPACKED)
 top-floorplan: $(TOP)/2_floorplan.odb
 
 $(TOP)/stamps/floorplan.sha: $(TOP)/1_synth.v FORCE
-	$(call stamp,$@,$< $(TILE_LEF) $(TOP_LIBRARY) flow/xlu_top/floorplan.tcl)
+	$(call stamp,$@,$< $(TILE_LEF) $(TOP_LIBRARY) flow/lib/scan_swap.tcl flow/xlu_top/floorplan.tcl)
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/stamps/floorplan.sha
 	$(call run,2_1_floorplan,$(TOP_RUN) flow/xlu_top/floorplan.tcl)
@@ -73,10 +73,58 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/pdn.sha
 top-place: $(TOP)/3_place.odb
 
 $(TOP)/stamps/place.sha: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TILE_LIB) $(TOP_LIBRARY) flow/xlu_top/place.tcl $(TOP_SDC))
+	$(call stamp,$@,$< $(TILE_LIB) $(TILE)/reports/scan_chains.rpt $(TOP_LIBRARY) \
+	  flow/lib/scan_stitch.tcl flow/xlu_top/place.tcl $(TOP_SDC))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place.sha
 	$(call run,3_place,$(TOP_RUN) flow/xlu_top/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Top clock tree and routing
+# ----------------------------------------------------------------------------
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+TILE_VIEW_LIBS := $(foreach c,ss ff,$(TILE)/views/xlu_tile_$(c).lib)
+TOP_CORNERS_RUN = MACRO_VIEWS=$(TILE)/views/xlu_tile_%c.lib $(TOP_RUN)
+
+$(TOP)/stamps/cts.sha: $(TOP)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TILE_VIEW_LIBS) $(TOP_LIBRARY) flow/xlu_top/cts.tcl $(TOP_SDC))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts.sha
+	$(call run,4_cts,$(TOP_CORNERS_RUN) flow/xlu_top/cts.tcl)
+
+$(TOP)/stamps/grt.sha: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TILE_VIEW_LIBS) $(TOP_LIBRARY) flow/lib/route.tcl $(TOP_SDC))
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.sha
+	$(call run,5_1_grt,ROUTE_STEP=global $(TOP_CORNERS_RUN) flow/lib/route.tcl)
+
+$(TOP)/stamps/route.sha: $(TOP)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(TOP_LIBRARY) flow/lib/route.tcl)
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route.sha
+	$(call run,5_2_route,ROUTE_STEP=detail FLOW_THREADS=8 $(TOP_RUN) flow/lib/route.tcl)
+
+$(TOP)/stamps/final.sha: $(TOP)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(TILE_VIEW_LIBS) $(TOP_LIBRARY) flow/lib/route.tcl $(TOP_SDC))
+
+$(TOP)/6_final.odb: $(TOP)/stamps/final.sha
+	$(call run,6_final,ROUTE_STEP=final $(TOP_CORNERS_RUN) flow/lib/route.tcl)
+
+# The tile's own layout goes into the top's stream with the cells.
+$(TOP)/stamps/gds.sha: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
+	$(call stamp,$@,$(TOP)/6_final.def $(TILE)/6_final.gds flow/lib/stream.py)
+
+$(TOP)/6_final.gds: $(TOP)/stamps/gds.sha
+	$(call run,6_gds,$(STREAM) --lef $(TILE_LEF) --macro-gds $(TILE)/6_final.gds \
+	  --def $(TOP)/6_final.def --top xlu_top --out $@)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,0 +1,83 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing, fill and final database of a level
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+if {$step eq "global"} {
+  load_stage_corners 4_cts
+  read_constraints
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+
+  pin_access
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_congestion.rpt
+  estimate_parasitics -global_routing
+
+  # Repair on global-routing parasitics takes hours at this size, so the
+  # clock tree stage repairs with margin and the routed database takes
+  # what is left by ECO.
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion.rpt
+  global_connect
+  check_placement -verbose
+  check_supply
+  estimate_parasitics -global_routing
+
+  report_clock_tree_figures $report_dir/5_1_grt.clock.rpt
+  save_stage 5_1_grt
+  report_stage 5_1_grt
+  report_overflow $report_dir/5_1_congestion.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+if {$step eq "detail"} {
+  load_stage 5_1_grt
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  save_stage 5_2_route
+  report_drc_count $report_dir/5_2_route_drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------------
+
+if {$step eq "final"} {
+  load_stage_corners 5_2_route
+  read_constraints
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supply
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/6_final.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/6_final.spef
+  }
+  report_clock_tree_figures $report_dir/6_final.clock.rpt
+  save_stage 6_final
+  write_def $out_dir/6_final.def
+  write_verilog $out_dir/6_final.v
+  report_stage 6_final
+}
