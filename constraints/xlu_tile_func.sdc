@@ -26,79 +26,85 @@ if {![info exists port_driver]} {
 # ----------------------------------------------------------------------------
 
 # A hop between tiles has one cycle less the setup uncertainty, 862 ps.
-# Buffered routes on M6 and M7 take 0.8 ps/um, so 150 ps over two pitches
-# of 92 um. The planning figures are:
+# Wire is 0.9 ps/um at SS, as timed on the placed top, over pin-to-pin
+# distances of the real floorplan (pitch 105.84 um). The figures are:
 #
-#   wire      adjacent 30, two pitches 150, diagonal 225, row end 375,
-#             over the array 300, from the strip 320
-#   launch    register 100 (clock to Q and pin driver), level 2 350
+#   wire      facing 10, two pitches 190, diagonal 370, row end 380,
+#             operands 385, results 380, strip to column 3 520,
+#             tile 15 to the strip 290
+#   launch    register 100, level 2 350, select expansion 150 more
 #   capture   one level 80, levels 6 and 7 120, result 200, combine 400,
 #             wire stage 50, setup included
 #
-# Where two tiles share a hop, what is left after launch, wire and capture
-# is split evenly between them. Each input budget is then the launch share
-# plus the wire, and each output budget the wire plus the capture share.
+# Where two registers share a hop, what is left after launch, wire and
+# capture is split evenly between them. Each input budget is then the
+# launch plus the wire plus its share, and each output budget the wire plus
+# the capture plus its share. From the top's ports and registers the tile
+# takes whatever the top's side leaves.
 
-# operands: top's 315 in, then 370 um of M7 down to row 3
-set opnd_input           615
+# operands: the top's 315 in, then 425 um of M7 down to row 3
+set opnd_input           700
 
-# results: 370 um of M7 from row 0 to the south edge, then the top's 355 out
-set res_output           655
+# results: 424 um of M7 from row 0 to the south edge, then the top's 355 out
+set res_output           735
 
-# control: decode register 100, select expansion 150, 400 um from the strip
-set control_input        570
+# control: decode register 100, select expansion 150, 577 um from the strip
+set select_input         770
+
+# control fields straight from the decode register: 100 and the same wire
+set control_input        620
 
 # reset: the top's reset register 100 and the same wire
-set reset_input          420
+set reset_input          620
 
 # ctl_valid: the top's pairing register 100 and the same wire, in cycle 1
-set valid_input          420
+set valid_input          620
 
 # tile_index: tied at the top, two core cycles
 set index_bound          1778
 
-# red_total: launch 100, 370 um to the top's register 300, capture 50, 412 spare
-set red_output           556
+# red_total: launch 100, 325 um to the strip 290, capture 50, 422 spare
+set red_output           551
 
-# level 3, adjacent: level 2 launch 350, wire 30, capture 80, 402 spare
-set net3_input           581
-set net3_output          311
+# level 3, facing: level 2 launch 350, wire 10, capture 80, 422 spare
+set net3_input           571
+set net3_output          301
 
-# levels 4 and 9, two pitches: 100, 150, 80, 532 spare
-set net_far_input        516
-set net_far_output       496
+# levels 4 and 9, two pitches: 100, 190, 80, 492 spare
+set net_far_input        536
+set net_far_output       516
 
-# levels 5 and 8, adjacent: 100, 30, 80, 652 spare
-set net_near_input       456
-set net_near_output      436
+# levels 5 and 8, facing: 100, 10, 80, 672 spare
+set net_near_input       446
+set net_near_output      426
 
-# levels 6 and 7, two pitches: 100, 150, 120, 492 spare
-set net6_input           496
-set net6_output          516
+# levels 6 and 7, two pitches: 100, 190, 120, 452 spare
+set net6_input           516
+set net6_output          536
 
-# level 10, adjacent into the result register: 100, 30, 200, 532 spare
-set net10_input          396
-set net10_output         496
+# level 10, facing, into the result register: 100, 10, 200, 552 spare
+set net10_input          386
+set net10_output         486
 
-# up-sweep strides 4 and 16 and the lane 3 pair, adjacent: 100, 30, 400, 332 spare
-set tree_near_input      296
-set tree_near_output     596
+# up-sweep strides 4 and 16, down-sweep 16 and the lane 3 pair, facing: 100, 10, 400, 352 spare
+set tree_near_input      286
+set tree_near_output     586
 
-# up-sweep strides 8 and 32, down-sweep 16 (rows 1 to 2 pass over a tile): 100, 150, 400, 212 spare
-set tree_far_input       356
-set tree_far_output      656
+# up-sweep strides 8 and 32, two pitches: 100, 190, 400, 172 spare
+set tree_far_input       376
+set tree_far_output      676
 
-# down-sweep 8, diagonal into its wire stage: 100, 225, 50, 487 spare
-set down8_input          568
-set down8_output         519
+# down-sweep 8, 409 um diagonal into its wire stage: 100, 370, 50, 342 spare
+set down8_input          641
+set down8_output         591
 
-# down-sweep 4, 470 um at a row end into its wire stage: 100, 375, 50, 337 spare
-set down4_input          643
-set down4_output         594
+# down-sweep 4, 421 um at a row end into its wire stage: 100, 380, 50, 332 spare
+set down4_input          646
+set down4_output         596
 
-# scan hops through the top, joined tile to tile: as down-sweep 4
-set scan_input           643
-set scan_output          594
+# scan hops between column 3 and the top's chain flops: 100, 520, 50, 192 spare
+set scan_input           716
+set scan_output          666
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -132,9 +138,16 @@ set_load -pin_load $port_load [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Function holds scan_en and test_mode at 0, so the scan muxes pass D and
-# every clock gate follows its own enable.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# every clock gate follows its own enable. The flow leaves both free, so
+# that repair also buffers the scan enable and fixes hold on the shift
+# paths, and the tile's timing views keep the scan arcs.
+if {![info exists ::flow_test_free] || !$::flow_test_free} {
+  # test controls at their function values
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
+}
 
 # ----------------------------------------------------------------------------
 # Ports on clk
@@ -159,11 +172,10 @@ tile_output $clk_arrival $res_output       {res_data res_mask}
 tile_output $clk_arrival $red_output       red_total
 
 # control from the top
-tile_input  $clk_arrival $control_input    ctl_*
-tile_input  $clk_arrival $reset_input      reset
-
-# ctl_valid leaves its own register, so its budget replaces the bundle's
+tile_input  $clk_arrival $select_input     {ctl_select ctl_partner_select ctl_fill ctl_kind ctl_exclusive}
+tile_input  $clk_arrival $control_input    {ctl_init ctl_combiner ctl_load_en ctl_load_entry ctl_source ctl_merge ctl_save_en ctl_save_entry ctl_mask}
 tile_input  $clk_arrival $valid_input      ctl_valid
+tile_input  $clk_arrival $reset_input      reset
 
 # network exchanges
 tile_input  $clk_arrival $net3_input       net3_in
@@ -178,10 +190,10 @@ tile_input  $clk_arrival $net10_input      net10_in
 tile_output $clk_arrival $net10_output     net10_out
 
 # scan tree exchanges
-tile_input  $clk_arrival $tree_near_input  {tree_up4_in tree_up16_in tree_pair_in}
-tile_output $clk_arrival $tree_near_output {tree_up4_out tree_up16_out tree_pair_out}
-tile_input  $clk_arrival $tree_far_input   {tree_up8_in tree_up32_in tree_down16_in}
-tile_output $clk_arrival $tree_far_output  {tree_up8_out tree_up32_out tree_down16_out}
+tile_input  $clk_arrival $tree_near_input  {tree_up4_in tree_up16_in tree_down16_in tree_pair_in}
+tile_output $clk_arrival $tree_near_output {tree_up4_out tree_up16_out tree_down16_out tree_pair_out}
+tile_input  $clk_arrival $tree_far_input   {tree_up8_in tree_up32_in}
+tile_output $clk_arrival $tree_far_output  {tree_up8_out tree_up32_out}
 tile_input  $clk_arrival $down8_input      tree_down8_in
 tile_output $clk_arrival $down8_output     tree_down8_out
 tile_input  $clk_arrival $down4_input      tree_down4_in

@@ -603,22 +603,24 @@ hold 1, and the plain stages after them are on the chains. Every clock gate
 is enabled by ``test_mode``.
 
 The chains are given in Table 9.1. Each tile has four chains, and the top
-joins them into its own. The lengths are estimates from the flow's synthesis
-at ``ENTRIES`` 4 (section 10.1).
+joins them into its own. The stitching script orders each chain by placed
+location after global placement. A synchronizer's first stage is kept
+directly ahead of its second stage, so no chain ends on a first stage, and
+``pclk`` flops never share a chain with ``clk`` flops. The lengths are those
+of the stitched tile and top at ``ENTRIES`` 4.
 
 .. table:: Table 9.1 Scan chains
 
-   =========  ========  ======================================================  =================
-   Chain      Clock     Contents                                                Flops (estimate)
-   =========  ========  ======================================================  =================
-   0 to 15    ``clk``   the four chains of tile *c* in series, then one         about 4,280
-                        sixteenth of the top's ``clk`` flops
-   16         ``pclk``  the top's ``pclk`` flops                                about 80
-   =========  ========  ======================================================  =================
+   =========  ========  ======================================================  ============
+   Chain      Clock     Contents                                                Flops
+   =========  ========  ======================================================  ============
+   0 to 15    ``clk``   about 115 of the top's ``clk`` flops nearest tile *c*,  4,283 or
+                        then the four chains of tile *c* in series              4,284
+   16         ``pclk``  the top's ``pclk`` flops                                52
+   =========  ========  ======================================================  ============
 
-A tile chain holds about 4,170 / 4 = 1,040 flops, and the top adds about
-1,720 / 16 = 108 to each ``clk`` chain. One load of the longest chain takes
-about 4,280 cycles of 10 ns, or 43 us.
+A tile chain holds 1,042 or 1,043 of the tile's 4,169 flops. One load of the
+longest chain takes 4,284 cycles of 10 ns, or 43 us.
 
 10 Floorplan and clocking
 =========================
@@ -793,65 +795,152 @@ tracks (51%) over a tile.
 -----------------
 
 A stage has 889 - 27 = 862 ps after the setup uncertainty. Every path that
-crosses the boundary of a tile is split between the driving side, the wire
-and the receiving side as given in Table 10.4. The block budgets (input 315
-ps and 400 ps, output 355 ps and 485 ps) are those of the interface
-specification, section 2.2.
+crosses the boundary of a tile is split between the launching side, the wire
+and the capturing side, and the three parts add up to one stage. The budgets
+of the unit's ports (input 315 ps and 400 ps, output 355 ps and 485 ps) are
+those of the interface specification, section 2.2. All budgets count from the
+mean clock arrival at the registers.
 
-.. table:: Table 10.4 Budgets of paths across a tile boundary (ps)
+Wire is taken at 0.9 ps/um at SS. This figure was measured on the placed top
+over the tile views, with parasitics estimated from placement. It is the
+median over 423 sampled nets between tiles longer than 150 um, whose worst
+reached 1.13 ps/um. With the resistance and capacitance of M6 or M7 the same
+nets take 0.71 or 0.63 ps/um, so the figure leaves room for routes that drop
+to lower layers in the channels. The distances are measured from pin to pin on the
+placed outline, with a tile of 93.96 um and channels of 11.88 um, or a pitch
+of 105.84 um. They are given in Table 10.4 for the longest hop of each kind
+that a position uses.
 
-   ===========================  =====  ================  =========  ================
-   Path                         Cycle  Driving side      Wire       Receiving side
-   ===========================  =====  ================  =========  ================
-   ``opnd_`` to tile capture    0      315 (outside)     425 (top)  122 (tile)
-   top to tile ``ctl_``         0      250 (top)         320        292 (tile)
-   ``ctl_valid``, ``reset``     1      100 (top)         320        442 (tile)
-   ``net3`` exchange            1      450 (tile)        110        302 (tile)
-   other network exchanges      2-7    122 (tile)        438        302 (tile)
-   tree hop with combine        4-8    122 (tile)        240        500 (tile)
-   tree hop into a wire stage   9, 11  122 (tile)        618        122 (tile)
-   ``red_total`` to the top     8      122 (tile)        618        122 (top)
-   tile result to ``res_``      8, 16  122 (tile)        385 (top)  355 (outside)
-   ``op_`` into the queue              400 (outside)     included   462 (top)
-   ``red_`` register to port    11     377 (top)         included   485 (outside)
-   ===========================  =====  ================  =========  ================
+.. table:: Table 10.4 Distances and wire delays
 
-The tile hop of level 10 (``tree_pair``) is a tree hop with combine in
-cycle 13. The receiving side includes the setup time, and the driving side
-includes the clock to output delay. The ``ctl_`` bundle leaves the compact
-decode register through the select expansion (100 ps and 150 ps), and
-``ctl_valid`` and ``reset`` leave their own registers in the top (100 ps).
-All three cross about 400 um from the strip. The tile constraints that follow from
-Table 10.4 are given in Table 10.5.
+   ===============================================  ==========================================  =========  ======
+   Route                                            Ports                                       Distance   Wire
+                                                                                                (um)       (ps)
+   ===============================================  ==========================================  =========  ======
+   facing across one channel                        ``net3``, ``net5``, ``net8``, ``net10``,    11.9       10
+                                                    ``tree_up4``, ``tree_up16``,
+                                                    ``tree_down16``, ``tree_pair``
+   two pitches over a neighbour on M6 or M7         ``net4``, ``net9``, ``net6``,               211.7      190
+                                                    ``tree_up8``, ``tree_up32``
+   two pitches and a row, tile 11 to tile 13        ``tree_down8``                              408.9      370
+   row end, tile 11 to tile 12                      ``tree_down4``                              420.8      380
+   north edge to the pins of row 3                  ``opnd_data``                               425.2      385
+   pins of row 0 to the south edge                  ``res_data``, ``res_mask``                  424.4      380
+   middle of the strip to the pins of column 3      ``ctl_*``, ``reset``, ``scan_*``            577        520
+   tile 15 to the strip                             ``red_total``                               324.5      290
+   ===============================================  ==========================================  =========  ======
 
-.. table:: Table 10.5 Tile port constraints (ps)
+The frame west pins of column 3 lie on its east side because the column is
+mirrored, so the control wires cross the whole array. The down-sweep stride 4
+pins sit on frame east, which makes the hop from tile 1 to tile 2 two tiles
+and a channel long (199.8 um), shorter than the row end.
 
-   ==============================================================  ============  =============
-   Ports                                                           Input delay   Output delay
-   ==============================================================  ============  =============
-   ``opnd_data``, ``tile_index``                                   740
-   ``ctl_*`` except ``ctl_valid``                                  570
-   ``ctl_valid``, ``reset``                                        420
-   ``net3_in`` to ``net10_in``                                     560
-   ``tree_up*_in``, ``tree_down16_in``, ``tree_pair_in``           362
-   ``tree_down8_in``, ``tree_down4_in``                            740
-   ``net3_out``                                                                  412
-   other ``net*_out``, ``tree_*_out``, ``res_*``, ``red_total``                  740
-   ==============================================================  ============  =============
+The launch and capture figures are given in Table 10.5. A capture figure
+includes the setup time, and a launch figure the clock to output delay and
+the pin driver.
 
-The budgets count from the mean clock arrival at the registers. The flat
-timing across the hierarchy checks every path with its real clock arrivals.
+.. table:: Table 10.5 Launch and capture figures
+
+   ==============================================================  =======  ============
+   Logic                                                           Side     Figure (ps)
+   ==============================================================  =======  ============
+   register                                                        launch   100
+   read A with bypass and levels 1 and 2 (``net3_out``)            launch   350
+   select expansion after the top's decode register                launch   150 more
+   one network level                                               capture  80
+   levels 6 and 7                                                  capture  120
+   levels 10 to 12, fill and merge into the result register        capture  200
+   combiner                                                        capture  400
+   wire stage or capture register                                  capture  50
+   ==============================================================  =======  ============
+
+Where two registers share a hop, in two tiles or in a tile and the top, the
+time left after launch, wire and capture is split evenly between the two
+sides. On a path from a port or register of the top into a tile, the top's
+side is its port budget or launch and the wire, and the tile takes the rest.
+On a path from a tile to a port of the unit, the wire and the port budget lie
+outside the tile. The paths are given in Table 10.6.
+
+.. table:: Table 10.6 Budgets of paths across a tile boundary (ps)
+
+   ================================================  ========  ===============  ====  ===============  ====
+   Path                                              Cycle     Launching side   Wire  Capturing side   Sum
+   ================================================  ========  ===============  ====  ===============  ====
+   ``opnd_`` to the tile's capture register          0         315 (outside)    385   162 (tile)       862
+   select expansion to the expanded ``ctl_`` fields  0         250 (top)        520   92 (tile)        862
+   decode register to the other ``ctl_`` fields      0         100 (top)        520   242 (tile)       862
+   pairing register to ``ctl_valid``                 1         100 (top)        520   242 (tile)       862
+   reset register to ``reset``                                 100 (top)        520   242 (tile)       862
+   ``net3`` exchange                                 1         561 (tile)       10    291 (tile)       862
+   ``net4`` and ``net9`` exchanges                   2, 6      346 (tile)       190   326 (tile)       862
+   ``net5`` and ``net8`` exchanges                   3, 5      436 (tile)       10    416 (tile)       862
+   ``net6`` exchange                                 4         326 (tile)       190   346 (tile)       862
+   ``net10`` exchange                                7         376 (tile)       10    476 (tile)       862
+   facing tree hop with combine                      4 to 13   276 (tile)       10    576 (tile)       862
+   two-pitch tree hop with combine                   5, 7      186 (tile)       190   486 (tile)       862
+   ``tree_down8`` into its wire stage                9         271 (tile)       370   221 (tile)       862
+   ``tree_down4`` into its wire stage                11        266 (tile)       380   216 (tile)       862
+   scan hop between a tile and the top's chain                 196              520   146              862
+   ``red_total`` to the top's register               8         311 (tile)       290   261 (top)        862
+   tile result to ``res_``                           8, 16     127 (tile)       380   355 (outside)    862
+   ``op_`` into the queue                                      400 (outside)          462 (top)        862
+   ``red_`` register to port                         11        377 (top)              485 (outside)    862
+   ================================================  ========  ===============  ====  ===============  ====
+
+The expanded ``ctl_`` fields are ``ctl_select``, ``ctl_partner_select``,
+``ctl_fill``, ``ctl_kind`` and ``ctl_exclusive``, which the select expansion
+derives from the compact decode register (section 7.3). The facing tree hops
+are ``tree_up4`` (cycle 4), ``tree_up16`` (cycle 6),
+``tree_down16`` (cycle 8) and ``tree_pair`` (cycle 13), and the two-pitch
+ones ``tree_up8`` and ``tree_up32``. The ``tree_down16`` budget holds for
+the hop from tile 7 to tile 11 alone, which faces across the middle channel.
+Every other ``tree_down16_in`` must be tied to zero (section 4.2), because
+a hop from tile 3 to tile 7 or from tile 11 to tile 15 spans 199.8 um and
+does not fit. The scan hops carry nothing in function and are budgeted as a
+shared hop at the strip's distance. The wire of the ``op_`` and ``red_``
+paths lies inside the top's side.
+
+The tile constraints that follow from Table 10.6 are given in Table 10.7.
+An input delay is 862 ps less the tile's capturing side, and an output delay
+862 ps less its launching side. ``tile_index`` is tied and has a maximum
+delay of 1,778 ps (two cycles) with no hold check instead of a budget.
+
+.. table:: Table 10.7 Tile port constraints (ps)
+
+   ======================================================================  ============  =============
+   Ports                                                                   Input delay   Output delay
+   ======================================================================  ============  =============
+   ``opnd_data``                                                           700
+   expanded ``ctl_`` fields                                                770
+   other ``ctl_*``, ``reset``                                              620
+   ``net3_in``, ``net3_out``                                               571           301
+   ``net4_*``, ``net9_*``                                                  536           516
+   ``net5_*``, ``net8_*``                                                  446           426
+   ``net6_*``                                                              516           536
+   ``net10_*``                                                             386           486
+   ``tree_up4_*``, ``tree_up16_*``, ``tree_down16_*``, ``tree_pair_*``     286           586
+   ``tree_up8_*``, ``tree_up32_*``                                         376           676
+   ``tree_down8_*``                                                        641           591
+   ``tree_down4_*``                                                        646           596
+   ``scan_in``, ``scan_out``                                               716           666
+   ``res_data``, ``res_mask``                                                            735
+   ``red_total``                                                                         551
+   ======================================================================  ============  =============
+
+The flat timing across the hierarchy checks every path with its real clock
+arrivals.
 
 10.7 Clock tree
 ---------------
 
 The top's clock tree is an H-tree from the ``clk`` pin at the middle of the
-west edge (y = 217 um). Each tile's clock pin sits at the middle of its frame
-east edge, so tiles 0 and 1 of a row share a leaf in channel 0/1 and tiles 2
-and 3 a leaf in channel 2/3. The trunk runs 235 um east to the centre
-between the leaf columns, 105 um north or south to the centre of a row pair,
-105 um east or west to a leaf column and 53 um to the row centre, 498 um in
-all on M6 and M7 to every leaf.
+west edge (y = 219.1 um). Each tile's clock pin sits at the middle of its
+frame east edge, so tiles 0 and 1 of a row share a leaf in channel 0/1 (x =
+130.1 um) and tiles 2 and 3 a leaf in channel 2/3 (x = 341.8 um). The trunk
+runs 236 um east to the centre between the leaf columns, 105 or 106 um north
+or south to the centre of a row pair, 106 um east or west to a leaf column
+and 53 um to the row centre, at most 501 um in all on M6 and M7 to every
+leaf.
 
 The insertion budget at SS is 270 ps in the top tree and 220 ps in a tile,
 490 ps against the limit of 590 ps, which leaves 100 ps. With the 5% late

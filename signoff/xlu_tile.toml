@@ -24,108 +24,115 @@ name = "shift"
 sdc  = ["constraints/xlu_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Tile port budgets in function, derived from the top's (specification 10.4)
+# Tile port budgets in function (design specification, section 10.6)
 # ----------------------------------------------------------------------------
 
 # Operands from the collectors over the array
 [[timing.port]]
 name      = ["opnd_data"]
 modes     = ["func"]
-input_ns  = [0.0, 0.615]
+input_ns  = [0.0, 0.700]
 
 # Results to the writeback arbiter
 [[timing.port]]
 name      = ["res_data", "res_mask"]
 modes     = ["func"]
-output_ns = [0.0, 0.655]
+output_ns = [0.0, 0.735]
 
 # Up-sweep total to the top's reduction register
 [[timing.port]]
 name      = ["red_total"]
 modes     = ["func"]
-output_ns = [0.0, 0.556]
+output_ns = [0.0, 0.551]
 
-# Pairing register in the top, cycle 1
+# Pairing and reset registers in the top
 [[timing.port]]
 name      = ["ctl_valid", "reset"]
 modes     = ["func"]
-input_ns  = [0.0, 0.420]
+input_ns  = [0.0, 0.620]
 
-# Control bundle from the decode register
+# Control through the select expansion
 [[timing.port]]
-name      = ["ctl_*"]
+name      = ["ctl_select", "ctl_partner_select", "ctl_fill", "ctl_kind", "ctl_exclusive"]
 modes     = ["func"]
-input_ns  = [0.0, 0.570]
+input_ns  = [0.0, 0.770]
 
-# Level 3 exchange with the adjacent partner
+# Control straight from the decode register
+[[timing.port]]
+name      = ["ctl_init", "ctl_combiner", "ctl_load_en", "ctl_load_entry", "ctl_source",
+             "ctl_merge", "ctl_save_en", "ctl_save_entry", "ctl_mask"]
+modes     = ["func"]
+input_ns  = [0.0, 0.620]
+
+# Level 3 exchange with the facing partner
 [[timing.port]]
 name      = ["net3_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.581]
-output_ns = [0.0, 0.311]
+input_ns  = [0.0, 0.571]
+output_ns = [0.0, 0.301]
 
 # Exchanges two pitches away
 [[timing.port]]
 name      = ["net4_*", "net9_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.516]
-output_ns = [0.0, 0.496]
+input_ns  = [0.0, 0.536]
+output_ns = [0.0, 0.516]
 
-# Exchanges with the adjacent row
+# Exchanges with the facing row
 [[timing.port]]
 name      = ["net5_*", "net8_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.456]
-output_ns = [0.0, 0.436]
+input_ns  = [0.0, 0.446]
+output_ns = [0.0, 0.426]
 
 # Levels 6 and 7 exchange
 [[timing.port]]
 name      = ["net6_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.496]
-output_ns = [0.0, 0.516]
+input_ns  = [0.0, 0.516]
+output_ns = [0.0, 0.536]
 
 # Level 10 exchange into the result register
 [[timing.port]]
 name      = ["net10_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.396]
-output_ns = [0.0, 0.496]
+input_ns  = [0.0, 0.386]
+output_ns = [0.0, 0.486]
 
-# Adjacent scan-tree hops
+# Facing scan-tree hops
 [[timing.port]]
-name      = ["tree_up4_*", "tree_up16_*", "tree_pair_*"]
+name      = ["tree_up4_*", "tree_up16_*", "tree_down16_*", "tree_pair_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.296]
-output_ns = [0.0, 0.596]
+input_ns  = [0.0, 0.286]
+output_ns = [0.0, 0.586]
 
 # Scan-tree hops two pitches away
 [[timing.port]]
-name      = ["tree_up8_*", "tree_up32_*", "tree_down16_*"]
+name      = ["tree_up8_*", "tree_up32_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.356]
-output_ns = [0.0, 0.656]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.676]
 
 # Diagonal down-sweep hop into its wire stage
 [[timing.port]]
 name      = ["tree_down8_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.568]
-output_ns = [0.0, 0.519]
+input_ns  = [0.0, 0.641]
+output_ns = [0.0, 0.591]
 
 # Row-end down-sweep hop into its wire stage
 [[timing.port]]
 name      = ["tree_down4_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.643]
-output_ns = [0.0, 0.594]
+input_ns  = [0.0, 0.646]
+output_ns = [0.0, 0.596]
 
-# Scan chain hops
+# Scan chain hops to the top's chain flops
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.643]
-output_ns = [0.0, 0.594]
+input_ns  = [0.0, 0.716]
+output_ns = [0.0, 0.666]
 
 # ----------------------------------------------------------------------------
 # Port drivers, loads and shift budgets
