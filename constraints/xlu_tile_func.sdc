@@ -145,8 +145,6 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
   # test controls at their function values
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} else {
-  set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
@@ -202,6 +200,11 @@ tile_output $clk_arrival $down4_output     tree_down4_out
 # scan hops, idle in function
 tile_input  $clk_arrival $scan_input       scan_in
 tile_output $clk_arrival $scan_output      scan_out
+
+# test controls, timed in the flow only
+if {[info exists ::flow_test_free] && $::flow_test_free} {
+  tile_input $clk_arrival 0 {scan_en test_mode}
+}
 
 # ----------------------------------------------------------------------------
 # Static tile position

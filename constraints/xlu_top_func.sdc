@@ -70,8 +70,6 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
   # test controls at their function values
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} else {
-  set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
@@ -96,6 +94,11 @@ set_output_delay {*}$clk_arrival -min 0           [get_ports res_*]
 # scalar reduction
 set_output_delay {*}$clk_arrival -max $red_output [get_ports red_*]
 set_output_delay {*}$clk_arrival -min 0           [get_ports red_*]
+
+# test controls, timed in the flow only
+if {[info exists ::flow_test_free] && $::flow_test_free} {
+  set_input_delay {*}$clk_arrival 0 [get_ports {scan_en test_mode}]
+}
 
 # ----------------------------------------------------------------------------
 # APB clock interface
