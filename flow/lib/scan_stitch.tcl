@@ -1058,16 +1058,56 @@ dict for {chain hops} $chains {
   set tied [$port getNet]
   $port disconnect
   if {$tied ne "NULL"} {
-    scan_drop_net $tied
+    dict set old_nets [$tied getName] 1
   }
   $port connect $net
 }
 
-# ties, and buffers of the old SI hops, that drive nothing any more
-dict for {name unused} $old_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    scan_drop_net $net
+# ties that drive nothing any more
+if {$scan_order eq "location"} {
+  dict for {name unused} $old_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      scan_drop_net $net
+    }
+  }
+}
+
+# Buffers of the old SI hops go through the resizer, because repair keeps
+# its own list of drivers from the clock tree on and would still visit
+# buffers removed in odb alone. The resizer will not start on the stale
+# parasitics of the new hops, so they are estimated first.
+if {$scan_order eq "leaf"} {
+  set dead [dict create]
+  set pending [lmap name [dict keys $old_nets] {$block findNet $name}]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set read 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $dead [[$iterm getInst] getName]]} {
+        set read 1
+      }
+    }
+    set driver [scan_net_driver $net]
+    if {$read || $driver eq "NULL" || ![scan_single_path [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    dict set dead [$inst getName] 1
+    lappend pending [[scan_signal_input $inst] getNet]
+  }
+  set removed [dict size $dead]
+  if {$removed > 0} {
+    estimate_parasitics -placement
+    rsz::remove_buffers_cmd [lmap name [dict keys $dead] {sta::find_instance $name}]
+  }
+  foreach name [dict keys $dead] {
+    if {[$block findInst $name] ne "NULL"} {
+      error "scan_stitch: buffer $name of an old SI hop was not removed"
+    }
   }
 }
 
@@ -1193,6 +1233,7 @@ if {$scan_order eq "leaf"} {
     [lindex $leaf_before 0] [lindex $leaf_after 0]]
   puts $channel [format "Of these, capture clock not %.0f ps ahead of launch: %d before, %d after." \
     $scan_hold_guard [lindex $leaf_before 1] [lindex $leaf_after 1]]
+  puts $channel [format "Buffers removed from the old SI hops: %d." $removed]
 }
 dict for {master count} $off_chain {
   puts $channel [format "Off the chains, without a scan twin: %d %s." $count $master]
