@@ -201,9 +201,11 @@ tile_output $clk_arrival $down4_output     tree_down4_out
 tile_input  $clk_arrival $scan_input       scan_in
 tile_output $clk_arrival $scan_output      scan_out
 
-# test controls, timed in the flow only
+# Test controls are timed in the flow only, with the shift budget of
+# 4.4 ns in a 10 ns cycle carried over to the core clock, so that repair
+# buffers them and fixes their hold without working on their setup.
 if {[info exists ::flow_test_free] && $::flow_test_free} {
-  tile_input $clk_arrival 0 {scan_en test_mode}
+  tile_input $clk_arrival [expr {4400 - (10000 - $core_period)}] {scan_en test_mode}
 }
 
 # ----------------------------------------------------------------------------

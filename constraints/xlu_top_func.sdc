@@ -95,9 +95,12 @@ set_output_delay {*}$clk_arrival -min 0           [get_ports res_*]
 set_output_delay {*}$clk_arrival -max $red_output [get_ports red_*]
 set_output_delay {*}$clk_arrival -min 0           [get_ports red_*]
 
-# test controls, timed in the flow only
+# Test controls are timed in the flow only, with the shift budget of
+# 4.0 ns in a 10 ns cycle carried over to the core clock, so that repair
+# buffers them and fixes their hold without working on their setup.
 if {[info exists ::flow_test_free] && $::flow_test_free} {
-  set_input_delay {*}$clk_arrival 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$clk_arrival -max [expr {4000 - (10000 - $core_period)}] [get_ports {scan_en test_mode}]
+  set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
