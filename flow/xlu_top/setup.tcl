@@ -92,6 +92,31 @@ set scan_apb_clock     pclk
 set scan_length_span   2
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk is built by the stage itself, and the tree builder serves only
+# the top's own registers and the APB clock. An empty insertion table takes
+# the tile's latency from its timing views, then from the budget.
+set clock_trunk_port         clk
+set clock_apb_port           pclk
+set clock_trunk_buffer       BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer        BUFx16f_ASAP7_75t_L
+set clock_port_offset        2.0
+set clock_feed_spacing       240.0
+set clock_leaf_reach         14.0
+set clock_leaf_spread        10.0
+set clock_root_buffer        BUFx12_ASAP7_75t_L
+set clock_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size       20
+set clock_cluster_diameter   30
+set clock_delay_buffer       BUFx2_ASAP7_75t_L
+set clock_delay_limit        40
+set tile_insertion_ps        [dict create]
+set tile_insertion_budget_ps [dict create ss 220 ff 110]
+set clock_leaf_per_tile      1
+
+# ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,553 @@
+# ============================================================================
+# cts.tcl
+# Unit top clock trunk, own branches and repair
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+load_stage_corners 3_place
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+set block     [ord::get_db_block]
+set db        [ord::get_db]
+set clock_net [[$block findBTerm $clock_trunk_port] getNet]
+
+# ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+
+set tile_pins {}
+set own_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend tile_pins $iterm
+  } else {
+    lappend own_sinks $iterm
+  }
+}
+if {[llength $tile_pins] == 0} {
+  error "no hardened block is clocked from $clock_trunk_port"
+}
+set tile_master [[[lindex $tile_pins 0] getInst] getMaster]
+set tile_clock  [[[lindex $tile_pins 0] getMTerm] getName]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Tile insertion delay
+# ----------------------------------------------------------------------------
+
+# The late latency of the rising edge from the tile's clock pin to its
+# flops, as the tile's timing view states it.
+proc view_insertion {file cell pin} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp "cell\\s*\\(\"?$cell\"?\\)" $text]} {
+    return ""
+  }
+  set scale 1.0
+  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+    set scale 1000.0
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} \
+          $body -> latency]} {
+    return ""
+  }
+  return [expr {$latency * $scale}]
+}
+
+set tile_insertion [dict create]
+foreach corner {ss ff} {
+  if {[dict exists $tile_insertion_ps $corner]} {
+    dict set tile_insertion $corner [dict get $tile_insertion_ps $corner]
+    continue
+  }
+  set views [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : {}}]
+  foreach view $views {
+    set latency [view_insertion [string map [list %c $corner] $view] [$tile_master getName] $tile_clock]
+    if {$latency ne ""} {
+      dict set tile_insertion $corner $latency
+      break
+    }
+  }
+  if {![dict exists $tile_insertion $corner]} {
+    if {![dict exists $tile_insertion_budget_ps $corner]} {
+      error "no $corner insertion delay for [$tile_master getName]: its view has none and no budget is set"
+    }
+    dict set tile_insertion $corner [dict get $tile_insertion_budget_ps $corner]
+  }
+}
+puts [format "tile insertion delay: %.1f ps at ss, %.1f ps at ff" \
+  [dict get $tile_insertion ss] [dict get $tile_insertion ff]]
+
+# ----------------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------------
+
+set site_width 0
+foreach row [$block getRows] {
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  break
+}
+
+# A trunk buffer is put on the site nearest its ideal point and held there,
+# so that legalization moves the cells around it and not the tree.
+proc place_on_site {inst x y anchor} {
+  global block site_width
+  set best ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] - 4 * $site_width} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] for [$inst getName]"
+  }
+  set box [$best getBBox]
+  set width [[$inst getMaster] getWidth]
+  set site_x [expr {[$box xMin] + round(($x - $anchor - [$box xMin]) / double($site_width)) * $site_width}]
+  set site_x [expr {max([$box xMin], min($site_x, [$box xMax] - $width))}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $site_x [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# The buffer is centred on its point, or a leaf buffer on its output pin,
+# because at the tiles' pin load a micron of wire costs about 3 ps.
+proc trunk_buffer {name master_name x y {on_output 0}} {
+  global block db
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no clock buffer $master_name"
+  }
+  set anchor [expr {[$master getWidth] / 2}]
+  if {$on_output} {
+    set box [lindex [[lindex [[$master findMTerm Y] getMPins] 0] getGeometry] 0]
+    set anchor [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  place_on_site $inst $x $y $anchor
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc drive {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# ----------------------------------------------------------------------------
+# H-tree over the array
+# ----------------------------------------------------------------------------
+
+# Tiles facing each other across a channel share one leaf point midway
+# between their clock pins.
+set leaves {}
+set pending $tile_pins
+while {[llength $pending] > 0} {
+  set first [lindex $pending 0]
+  lassign [pin_centre $first] x y
+  set group [list $first]
+  set rest {}
+  foreach iterm [lrange $pending 1 end] {
+    lassign [pin_centre $iterm] other_x other_y
+    if {abs($other_y - $y) < [ord::microns_to_dbu 1.0] && abs($other_x - $x) < [ord::microns_to_dbu $clock_leaf_reach]} {
+      lappend group $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  set sum_x 0
+  foreach iterm $group {
+    incr sum_x [lindex [pin_centre $iterm] 0]
+  }
+  lappend leaves [list [expr {$sum_x / [llength $group]}] $y $group]
+  set pending $rest
+}
+
+# Each node splits its leaves in halves across x while their columns
+# differ, then across y, and sits at the centre of their bounding box, so
+# every leaf is the same wire length and depth from the root.
+proc tree_node {leaves path} {
+  global clock_trunk_buffer clock_leaf_buffer clock_leaf_per_tile row_height
+  set xs [lsort -unique -integer [lmap leaf $leaves {lindex $leaf 0}]]
+  set ys [lsort -unique -integer [lmap leaf $leaves {lindex $leaf 1}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+
+  # A leaf node drives the tile pins of its channel, through one buffer
+  # for each tile where the tiles' pin load needs it, one row apart.
+  if {[llength $leaves] == 1} {
+    set pins [lindex $leaves 0 2]
+    if {!$clock_leaf_per_tile} {
+      set inst [trunk_buffer clock_leaf_$path $clock_leaf_buffer $x $y]
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect [[$inst findITerm Y] getNet]
+      }
+      return [list $inst]
+    }
+    set insts {}
+    foreach iterm $pins {
+      set row_offset [expr {(2 * [llength $insts] - 1) * $row_height}]
+      set inst [trunk_buffer clock_leaf_${path}_[llength $insts] $clock_leaf_buffer \
+        $x [expr {$y + $row_offset}] 1]
+      $iterm disconnect
+      $iterm connect [[$inst findITerm Y] getNet]
+      lappend insts $inst
+    }
+    return $insts
+  }
+
+  set axis [expr {[llength $xs] > 1 ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $leaves]
+  set half [expr {[llength $sorted] / 2}]
+  set inst [trunk_buffer clock_node_$path $clock_trunk_buffer $x $y]
+  set output [[$inst findITerm Y] getNet]
+  foreach child [concat [tree_node [lrange $sorted 0 [expr {$half - 1}]] ${path}0] \
+                        [tree_node [lrange $sorted $half end] ${path}1]] {
+    drive $child $output
+  }
+  return [list $inst]
+}
+
+set root [lindex [tree_node $leaves r] 0]
+
+# ----------------------------------------------------------------------------
+# Feed from the clock pin to the root
+# ----------------------------------------------------------------------------
+
+lassign [pin_centre [$block findBTerm $clock_trunk_port]] port_x port_y
+set root_x [[$root getBBox] xMin]
+set root_y [[$root getBBox] yMin]
+set feed_start [expr {$port_x + [ord::microns_to_dbu $clock_port_offset]}]
+set feed_stages [expr {int(ceil(abs($root_x - $feed_start) / double([ord::microns_to_dbu $clock_feed_spacing])))}]
+
+set feed {}
+for {set stage 0} {$stage < $feed_stages} {incr stage} {
+  set x [expr {$feed_start + $stage * ($root_x - $feed_start) / $feed_stages}]
+  set y [expr {$port_y + $stage * ($root_y - $port_y) / $feed_stages}]
+  lappend feed [trunk_buffer clock_feed_$stage $clock_trunk_buffer $x $y]
+}
+foreach iterm $own_sinks {
+  $iterm disconnect
+}
+drive [lindex $feed 0] $clock_net
+for {set stage 1} {$stage < $feed_stages} {incr stage} {
+  drive [lindex $feed $stage] [[[lindex $feed [expr {$stage - 1}]] findITerm Y] getNet]
+}
+drive $root [[[lindex $feed end] findITerm Y] getNet]
+
+# ----------------------------------------------------------------------------
+# Branch of the top's own registers
+# ----------------------------------------------------------------------------
+
+# The branch leaves the pin beside the first feed buffer. Delay stages are
+# added ahead of its tap once the tree below is built.
+set tap_net $clock_net
+set tap [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_own_tap]
+$tap setLocation {*}[[lindex $feed 0] getLocation]
+$tap setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clock_own]
+$branch_net setSigType CLOCK
+[$tap findITerm A] connect $tap_net
+[$tap findITerm Y] connect $branch_net
+foreach iterm $own_sinks {
+  $iterm connect $branch_net
+}
+
+# With -clk_nets the tree builder gives a tree only to the nets named, so
+# every clock gate's output is listed beside the branch. The builder splits
+# the names at spaces itself, so they go as one plain string and keep the
+# escaped brackets of the netlist.
+proc gated_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [$output getName]
+      }
+    }
+  }
+  return $nets
+}
+
+set apb_net [[$block findBTerm $clock_apb_port] getNet]
+set tree_nets [concat [list [$branch_net getName]] [gated_nets $branch_net] \
+  [list [$apb_net getName]] [gated_nets $apb_net]]
+puts "tree nets: [llength $tree_nets]"
+
+# The tree builder's wire repair takes any buffer, so SLVT is barred while
+# it runs to keep the tree on LVT cells.
+estimate_parasitics -placement
+repair_clock_inverters
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+
+# The trunk is finished, so timing repair may not buffer or resize it.
+# Global connection skips untouchable cells, so it comes first.
+global_connect
+set_dont_touch [get_nets {clock_feed_* clock_node_* clock_leaf_*}]
+set_dont_touch [get_cells {clock_feed_* clock_node_* clock_leaf_*}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance of the own registers to the tiles' flops
+# ----------------------------------------------------------------------------
+
+# Mean of the early and late rising arrival at a pin in one corner.
+proc pin_arrival {pin corner} {
+  global clock_name
+  utl::redirectStringBegin
+  report_arrival -scene $corner $pin
+  set text [utl::redirectStringEnd]
+  if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock_name arrival at [get_full_name $pin] in $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+foreach clock [all_clocks] {
+  if {[get_full_name [get_property $clock sources]] eq $clock_trunk_port} {
+    set clock_name [get_name $clock]
+  }
+}
+set tile_clock_pins [get_pins -of_objects [get_nets clock_leaf_*] -filter "direction == input"]
+set own_clock_pins {}
+foreach pin [all_registers -clock_pins -clock $clock_name] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {$cell ne [$tile_master getName] && ![string match ICG* $cell]} {
+    lappend own_clock_pins $pin
+  }
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Registers are grouped by the clock gate they sit behind, and ungated
+# registers by their leaf buffer. Delay goes ahead of the gate's clock pin
+# or the leaf buffer's input, where it moves only that group.
+proc entry_pin {iterm} {
+  set net [$iterm getNet]
+  set leaf ""
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return $leaf
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {[$inst getName] eq "clock_own_tap"} {
+      return $leaf
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return $leaf
+    }
+    if {$leaf eq ""} {
+      set leaf $input
+    }
+    set net [$input getNet]
+  }
+}
+
+proc own_groups {} {
+  global own_clock_pins
+  set groups [dict create]
+  foreach pin $own_clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set entry [entry_pin $iterm]
+    if {$entry eq ""} {
+      error "no gate or leaf buffer found ahead of [get_full_name $pin]"
+    }
+    dict lappend groups $entry $pin
+  }
+  return $groups
+}
+
+proc own_target {} {
+  global tile_clock_pins tile_insertion
+  return [expr {[mean_arrival $tile_clock_pins ss] + [dict get $tile_insertion ss]}]
+}
+
+set delay_stages 0
+proc delay_ahead {iterm count} {
+  global block db clock_delay_buffer delay_stages
+  set owner [$iterm getInst]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set input [$iterm getNet]
+    set inst [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] clock_delay_$delay_stages]
+    $inst setLocation {*}[$owner getLocation]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_delay_${delay_stages}_out]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    incr delay_stages
+  }
+}
+
+# The tap takes the delay that every group needs, counted in stages of one
+# measured step, and each group then takes its own remainder.
+set tap_input [$tap findITerm A]
+set target [own_target]
+set shortfall [expr {$target - [mean_arrival $own_clock_pins ss]}]
+puts [format "own registers %.1f ps early of the tiles' flops at ss" $shortfall]
+if {$shortfall <= 0} {
+  error "own registers arrive after the tiles' flops without any delay"
+}
+delay_ahead $tap_input 1
+estimate_parasitics -placement
+set step [expr {$shortfall - ($target - [mean_arrival $own_clock_pins ss])}]
+if {$step <= 0} {
+  error "a $clock_delay_buffer stage adds no delay to the own branch"
+}
+
+set groups [own_groups]
+set earliest_need 1e9
+dict for {entry pins} $groups {
+  set earliest_need [expr {min($earliest_need, $target - [mean_arrival $pins ss])}]
+}
+delay_ahead $tap_input [expr {min($clock_delay_limit, max(0, int(floor($earliest_need / $step))))}]
+estimate_parasitics -placement
+
+set target [own_target]
+dict for {entry pins} $groups {
+  set need [expr {$target - [mean_arrival $pins ss]}]
+  set count [expr {min($clock_delay_limit, max(0, int(round($need / $step))))}]
+  delay_ahead $entry $count
+}
+estimate_parasitics -placement
+puts [format "%d delay stages of %.1f ps, own registers %.1f ps early at ss" $delay_stages $step \
+  [expr {[own_target] - [mean_arrival $own_clock_pins ss]}]]
+
+# ----------------------------------------------------------------------------
+# Legalization and tree report
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+proc report_tile_arrivals {file} {
+  global tile_clock_pins own_clock_pins tile_insertion clock_leaf_spread
+  set channel [open $file w]
+  puts $channel [format "%-28s %9s %9s" pin ss_ps ff_ps]
+  set spread [dict create]
+  foreach pin $tile_clock_pins {
+    set row [list [get_full_name $pin]]
+    foreach corner {ss ff} {
+      set arrival [pin_arrival $pin $corner]
+      dict lappend spread $corner $arrival
+      lappend row $arrival
+    }
+    puts $channel [format "%-28s %9.1f %9.1f" {*}$row]
+  }
+  puts $channel ""
+  set limit_exceeded {}
+  foreach corner {ss ff} {
+    set arrivals [dict get $spread $corner]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set own_low 1e9
+    set own_high -1e9
+    set own_sum 0.0
+    foreach pin $own_clock_pins {
+      set arrival [pin_arrival $pin $corner]
+      set own_low [expr {min($own_low, $arrival)}]
+      set own_high [expr {max($own_high, $arrival)}]
+      set own_sum [expr {$own_sum + $arrival}]
+    }
+    set tile_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set flop_mean [expr {$tile_mean + [dict get $tile_insertion $corner]}]
+    puts $channel [format "%s tile pins      %7.1f to %7.1f ps, spread %5.1f ps" $corner $low $high [expr {$high - $low}]]
+    puts $channel [format "%s tile flops     %7.1f ps mean with %.1f ps insertion" $corner $flop_mean [dict get $tile_insertion $corner]]
+    puts $channel [format "%s own registers  %7.1f to %7.1f ps, mean %7.1f ps, %d pins" $corner \
+      $own_low $own_high [expr {$own_sum / [llength $own_clock_pins]}] [llength $own_clock_pins]]
+    set all_low [expr {min($own_low, $low + [dict get $tile_insertion $corner])}]
+    set all_high [expr {max($own_high, $high + [dict get $tile_insertion $corner])}]
+    puts $channel [format "%s all flops      %7.1f to %7.1f ps, skew %5.1f ps" $corner $all_low $all_high [expr {$all_high - $all_low}]]
+    if {$high - $low > $clock_leaf_spread} {
+      lappend limit_exceeded $corner
+    }
+  }
+  close $channel
+  puts [read [set channel [open $file]]]
+  close $channel
+  if {[llength $limit_exceeded] > 0} {
+    error "tile clock pins spread beyond $clock_leaf_spread ps at $limit_exceeded, see $file"
+  }
+}
+
+report_tile_arrivals $report_dir/4_cts.tiles.rpt
+report_clock_tree_figures $report_dir/4_cts.clock.rpt
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before any repair.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+save_stage 4_1_tree
+report_stage 4_1_tree
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supply
+estimate_parasitics -placement
+
+report_tile_arrivals $report_dir/4_cts.tiles.rpt
+report_clock_tree_figures $report_dir/4_cts.clock.rpt
+save_stage 4_cts
+report_stage 4_cts
