@@ -303,7 +303,11 @@ Tables 6.1 and 6.2 give the pipeline by register stage. Cycle 0 captures the
 beat and every ``ctl_`` input except ``ctl_valid``, which arrives in cycle 1
 from the top's pairing register. The stage 1 valids and the W0 enable take
 ``ctl_valid`` in cycle 1, and a beat that does not execute leaves only the
-capture register changed. Cycle 1 performs the W0 write, reads A and B
+capture register changed. The capture register holds the operation kind and
+the W0 entry already decoded, so ``ctl_valid`` reaches the stage 1 valids and
+the register-file gate enables through one gate each. The W0 data select is
+decoded from registers and waits for ``ctl_valid`` only when W1 writes the
+same entry in that cycle. Cycle 1 performs the W0 write, reads A and B
 with bypass, applies levels 1 and 2, drives level 2 on ``net3_out`` and
 registers level 3. Cycles 2 to 6 register levels 4, 5, 6 with 7, 8 and 9, and
 port C is read in cycle 6. Cycle 7 registers levels 10 to 12, fill and merge

@@ -9,8 +9,8 @@ module xlu_regfile
   input  logic                           clk,
   input  logic                           test_mode,
 
-  input  logic                           write0_enable,
-  input  logic [3:0]                     write0_entry,
+  input  logic                           write0_valid,
+  input  logic [ENTRIES-1:0]             write0_select,
   input  logic [TILE_LANES-1:0][31:0]    write0_data,
 
   input  logic                           write1_enable,
@@ -34,6 +34,8 @@ module xlu_regfile
 
   logic [ENTRIES-1:0][TILE_LANES-1:0][31:0] storage;
   logic [ENTRIES-1:0]                       write0_hit;
+  logic [ENTRIES-1:0]                       write1_match;
+  logic [ENTRIES-1:0]                       write0_wins;
   logic [ENTRIES-1:0][TILE_LANES-1:0]       write1_hit;
 
   // ==========================================================================
@@ -42,7 +44,13 @@ module xlu_regfile
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
 
-    assign write0_hit[e] = write0_enable && (write0_entry == 4'(e));
+    assign write0_hit[e]   = write0_valid && write0_select[e];
+    assign write1_match[e] = write1_enable && (write1_entry == 4'(e));
+
+    // W0 wins. The data select is decoded from registers, because
+    // write0_valid arrives late in cycle 1, and it waits for write0_valid
+    // only when W1 writes the same entry.
+    assign write0_wins[e] = write0_select[e] && (write0_valid || !write1_match[e]);
 
     for (genvar j = 0; j < TILE_LANES; j++) begin : g_lane
 
@@ -50,7 +58,7 @@ module xlu_regfile
       logic        lane_clk;
       logic [31:0] lane_value;
 
-      assign write1_hit[e][j] = write1_enable && (write1_entry == 4'(e)) && write1_lanes[j];
+      assign write1_hit[e][j] = write1_match[e] && write1_lanes[j];
       assign lane_write       = write0_hit[e] || write1_hit[e][j];
 
       xlu_clock_gate u_gate (
@@ -60,9 +68,8 @@ module xlu_regfile
         .gated_clk   (lane_clk)
       );
 
-      // W0 wins
       always_ff @(posedge lane_clk) begin
-        lane_value <= write0_hit[e] ? write0_data[j] : write1_data[j];
+        lane_value <= write0_wins[e] ? write0_data[j] : write1_data[j];
       end
 
       assign storage[e][j] = lane_value;

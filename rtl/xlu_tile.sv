@@ -83,12 +83,13 @@ module xlu_tile
   // ==========================================================================
 
   typedef struct packed {
-    logic [1:0]         kind;
-    logic               load_en;
+    logic               permute_kind;
+    logic               scan_kind;
+    logic               reduce_kind;
     logic               exclusive;
     logic               init;
     logic [2:0]         combiner;
-    logic [3:0]         load_entry;
+    logic [ENTRIES-1:0] load_select;
     logic [ENTRIES-1:0] source_select;
     logic               source_write0;
     logic               source_write1;
@@ -104,14 +105,16 @@ module xlu_tile
   capture_t           capture_d;
   capture_t           captured;
   lanes_t             beat;
+  logic [ENTRIES-1:0] load_select;
   logic [ENTRIES-1:0] source_select;
   logic               source_write0;
   logic               source_write1;
   logic               save_due;
   logic [3:0]         save_entry_due;
 
-  // source decode and write matches of cycle 1
+  // W0 and source decodes, and write matches of cycle 1
   for (genvar e = 0; e < ENTRIES; e++) begin : g_source
+    assign load_select[e]   = ctl_load_en && (ctl_load_entry == 4'(e));
     assign source_select[e] = (ctl_source == 4'(e));
   end
 
@@ -119,12 +122,13 @@ module xlu_tile
   assign source_write1 = save_due && (save_entry_due == ctl_source);
 
   assign capture_d = '{
-    kind:           ctl_kind,
-    load_en:        ctl_load_en,
+    permute_kind:   (ctl_kind == KIND_PERMUTE),
+    scan_kind:      (ctl_kind == KIND_SCAN),
+    reduce_kind:    (ctl_kind == KIND_REDUCE),
     exclusive:      ctl_exclusive,
     init:           ctl_init,
     combiner:       ctl_combiner,
-    load_entry:     ctl_load_entry,
+    load_select:    load_select,
     source_select:  source_select,
     source_write0:  source_write0,
     source_write1:  source_write1,
@@ -148,7 +152,6 @@ module xlu_tile
   // Pipeline control
   // ==========================================================================
 
-  logic               write0_enable;
   logic [6:1]         network_valid;
   logic [14:1]        tree_valid;
   logic               read_c_enable;
@@ -168,13 +171,13 @@ module xlu_tile
     .ctl_valid      (ctl_valid),
     .ctl_load_en    (ctl_load_en),
     .ctl_load_entry (ctl_load_entry),
-    .kind           (captured.kind),
-    .load_en        (captured.load_en),
+    .permute_kind   (captured.permute_kind),
+    .scan_kind      (captured.scan_kind),
+    .reduce_kind    (captured.reduce_kind),
     .mask           (captured.mask),
     .merge          (captured.merge),
     .save_en        (captured.save_en),
     .save_entry     (captured.save_entry),
-    .write0_enable  (write0_enable),
     .network_valid  (network_valid),
     .tree_valid     (tree_valid),
     .read_c_enable  (read_c_enable),
@@ -203,8 +206,8 @@ module xlu_tile
   xlu_regfile u_regfile (
     .clk           (clk),
     .test_mode     (test_mode),
-    .write0_enable (write0_enable),
-    .write0_entry  (captured.load_entry),
+    .write0_valid  (ctl_valid),
+    .write0_select (captured.load_select),
     .write0_data   (beat),
     .write1_enable (write1_enable),
     .write1_entry  (write1_entry),

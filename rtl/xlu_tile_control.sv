@@ -14,15 +14,15 @@ module xlu_tile_control
   input  logic                  ctl_load_en,
   input  logic [3:0]            ctl_load_entry,
 
-  input  logic [1:0]            kind,
-  input  logic                  load_en,
+  input  logic                  permute_kind,
+  input  logic                  scan_kind,
+  input  logic                  reduce_kind,
 
   input  logic [TILE_LANES-1:0] mask,
   input  logic [3:0]            merge,
   input  logic                  save_en,
   input  logic [3:0]            save_entry,
 
-  output logic                  write0_enable,
   output logic [6:1]            network_valid,
   output logic [14:1]           tree_valid,
 
@@ -56,10 +56,10 @@ module xlu_tile_control
     reset_q <= reset;
   end
 
-  // cycle 1 from the pairing register
-  assign permute_valid = {permute_stage, ctl_valid && (kind == KIND_PERMUTE)};
-  assign scan_valid    = {scan_stage, ctl_valid && (kind == KIND_SCAN)};
-  assign reduce_valid  = {reduce_stage, ctl_valid && (kind == KIND_REDUCE)};
+  // cycle 1 from the pairing register, on kinds decoded in cycle 0
+  assign permute_valid = {permute_stage, ctl_valid && permute_kind};
+  assign scan_valid    = {scan_stage, ctl_valid && scan_kind};
+  assign reduce_valid  = {reduce_stage, ctl_valid && reduce_kind};
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -73,7 +73,6 @@ module xlu_tile_control
     end
   end
 
-  assign write0_enable = ctl_valid && load_en;
   assign network_valid = permute_valid[6:1];
   assign tree_valid    = {scan_valid[14:8], scan_valid[7:1] | reduce_valid[7:1]};
 
