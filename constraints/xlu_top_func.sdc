@@ -25,8 +25,8 @@ set res_output         355
 set red_output         485
 set apb_input          4000
 set apb_output         4000
-set scan_input         0
-set scan_output        0
+set apb_scan_input     0
+set apb_scan_output    0
 
 # one core cycle for the asynchronous resets and both crossing directions
 set reset_bound        889
@@ -146,8 +146,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# In function the scan pins carry nothing and face no outside logic, so
-# each is timed against its chain's clock with the whole cycle inside.
+# In function the scan pins carry nothing and face no outside logic. The
+# core chains keep the shift budget of 4.0 ns in a 10 ns cycle, carried
+# over to the core clock, since their ends sit at the far tiles; the APB
+# chain has its whole cycle inside.
+set scan_input  [expr {4000 - (10000 - $core_period)}]
+set scan_output [expr {4000 - (10000 - $core_period)}]
+
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
@@ -156,7 +161,7 @@ set_input_delay  {*}$clk_arrival  -min 0            $core_scan_in
 set_output_delay {*}$clk_arrival  -max $scan_output $core_scan_out
 set_output_delay {*}$clk_arrival  -min 0            $core_scan_out
 
-set_input_delay  {*}$pclk_arrival -max $scan_input  [get_ports {scan_in[16]}]
+set_input_delay  {*}$pclk_arrival -max $apb_scan_input  [get_ports {scan_in[16]}]
 set_input_delay  {*}$pclk_arrival -min 0            [get_ports {scan_in[16]}]
-set_output_delay {*}$pclk_arrival -max $scan_output [get_ports {scan_out[16]}]
+set_output_delay {*}$pclk_arrival -max $apb_scan_output [get_ports {scan_out[16]}]
 set_output_delay {*}$pclk_arrival -min 0            [get_ports {scan_out[16]}]

@@ -21,8 +21,18 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 
+  # The router drops a clock net's non-default rule itself where the net
+  # meets congestion, one net a pass; a congested level starts without them.
+  if {$clear_clock_rules} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
+
   pin_access
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
+  global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion.rpt
   estimate_parasitics -global_routing
 
@@ -34,6 +44,10 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/5_1_congestion.rpt
+
+  # Fill and decaps go in ahead of detailed routing, so that the router
+  # sees them and no later cell meets a routed wire.
+  filler_placement $fill_cells
   global_connect
   check_placement -verbose
   check_supply
@@ -58,16 +72,20 @@ if {$step eq "detail"} {
 }
 
 # ----------------------------------------------------------------------------
-# Fill and final database
+# Final database and parasitics
 # ----------------------------------------------------------------------------
 
 if {$step eq "final"} {
   load_stage_corners 5_2_route
   read_constraints
-  filler_placement $fill_cells
-  global_connect
   check_placement -verbose
   check_supply
+
+  # Extraction drops the router's patches, so the database, DEF and
+  # netlist are written first.
+  save_stage 6_final
+  write_def $out_dir/6_final.def
+  write_verilog $out_dir/6_final.v
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -76,8 +94,5 @@ if {$step eq "final"} {
     read_spef -corner $corner $out_dir/6_final.spef
   }
   report_clock_tree_figures $report_dir/6_final.clock.rpt
-  save_stage 6_final
-  write_def $out_dir/6_final.def
-  write_verilog $out_dir/6_final.v
   report_stage 6_final
 }

@@ -109,8 +109,8 @@ proc save_stage {name} {
 # Reports
 # ----------------------------------------------------------------------------
 
-# Cells and area leave out the taps, which utilization counts as sign-off
-# does.
+# Cells and area leave out fill, decaps and taps, and utilization counts
+# the taps, as sign-off does.
 proc design_figures {} {
   set block [ord::get_db_block]
   set cells 0
@@ -122,6 +122,8 @@ proc design_figures {} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]

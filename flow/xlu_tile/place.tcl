@@ -21,6 +21,9 @@ if {$step eq "global"} {
   set_routing_layers -signal M2-M5 -clock M4-M5
   set_global_routing_layer_adjustment M2-M5 0.25
 
+  # A buffer at every switching port, as sign-off asks
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
   global_placement -timing_driven -routability_driven -density $place_density
 
   # Chains are stitched by placed location before any repair.

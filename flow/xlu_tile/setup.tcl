@@ -65,6 +65,7 @@ set strap_offset     5.4
 # ----------------------------------------------------------------------------
 
 set place_density    0.60
+set port_buffer      BUFx2_ASAP7_75t_L
 set thread_count     [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ----------------------------------------------------------------------------
@@ -90,12 +91,19 @@ set hold_margin            10
 # Routing and fill
 # ----------------------------------------------------------------------------
 
+set route_iterations       50
+set clear_clock_rules      0
 set signal_layers          M2-M5
 set clock_layers           M4-M5
 set route_adjustments      {M2-M5 0.25}
-set fill_cells             {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                            DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                            FILLERxp5_ASAP7_75t_L}
+
+# Each gap takes fill of its neighbours' threshold voltage implant.
+set fill_cells             {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Views

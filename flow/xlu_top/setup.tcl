@@ -124,8 +124,18 @@ set clock_leaf_per_tile      1
 set signal_layers          M2-M7
 set clock_layers           M4-M7
 set route_adjustments      {M2-M5 0.25 M6-M7 0.20}
-set fill_cells             {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                            DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                            FILLERxp5_ASAP7_75t_L}
+
+# The top's first global route ended with 49,219 overflows, mostly on M6
+# over the tiles, and each pass took three minutes, so it stops after five.
+set route_iterations       5
+set clear_clock_rules      1
+
+# Each gap takes fill of its neighbours' threshold voltage implant.
+set fill_cells             {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
 set setup_margin           30
 set hold_margin            10
