@@ -159,3 +159,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the flow's own odb scripts after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["tile_index"]
+reason = "the tile's position, tied at the top and never switching while the clock runs (Specification, section 5.1)"
