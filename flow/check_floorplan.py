@@ -16,6 +16,7 @@ import odb
 
 TILE_UTILIZATION_PCT = 52.0
 UTILIZATION_SPAN_PCT = 1.0
+SLVT_LIMIT_PCT = 32.0
 TILE_TOP_LAYER = "M5"
 TOP_TOP_LAYER = "M7"
 CHAINS_PER_TILE = 4
@@ -37,6 +38,28 @@ TILE_EDGES = [
 
 SETUP_VALUE = re.compile(r"^\s*set\s+(\w+)\s+(\S+)", re.M)
 SIGNAL_LAYERS = re.compile(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)")
+
+
+def check_slvt(block, level, limit, findings):
+    """SLVT share of the logic cells, fill, decaps, taps and blocks aside."""
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP") \
+                or name.startswith(("DECAP", "TAPCELL", "FILLER")):
+            continue
+        cells += 1
+        if name.endswith("_SL"):
+            slvt += 1
+    if cells == 0:
+        findings.fail(f"{level} holds no logic cells")
+        return
+    share = 100.0 * slvt / cells
+    findings.note(f"{level} SLVT share {share:.1f}% of {cells} cells")
+    if share > limit:
+        findings.fail(f"{level} SLVT share {share:.1f}% is over {limit:.0f}%")
 
 
 class Findings:
@@ -627,6 +650,7 @@ def main():
     parser.add_argument("--stitched", action="store_true",
                         help="the databases are past scan stitching: every chain must be there")
     parser.add_argument("--tile-chains", help="tile chain report, for the top's chain lengths without --tile")
+    parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT_PCT, help="SLVT share limit in percent")
     arguments = parser.parse_args()
     if not arguments.top and not arguments.tile:
         parser.error("give --top, --tile or both")
@@ -647,6 +671,7 @@ def main():
         settings = read_settings(os.path.join(root, "flow/xlu_tile/setup.tcl"))
         db, block = read_block(arguments.tile, arguments.lef)
         check_tile(block, db.getTech(), settings, findings)
+        check_slvt(block, "tile", arguments.slvt_limit, findings)
         tile_lengths = check_chains(block, findings, "tile", CHAINS_PER_TILE, arguments.stitched)
     if arguments.top:
         settings = read_settings(os.path.join(root, "flow/xlu_top/setup.tcl"))
@@ -654,6 +679,7 @@ def main():
             findings.fail(f"top flow channel width {settings.get('channel_width')} um is over 12 um")
         db, block = read_block(arguments.top, arguments.lef)
         check_top(block, db.getTech(), settings, findings)
+        check_slvt(block, "top", arguments.slvt_limit, findings)
         if arguments.tile_chains:
             tile_lengths = read_chain_report(arguments.tile_chains)
         elif not arguments.tile or not tile_lengths:
