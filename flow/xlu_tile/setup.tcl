@@ -36,10 +36,11 @@ set abc_target_ps    600
 
 set utilization      0.52
 
-# Taps and timing repair in placement add about 5% to the synthesized cell
-# area (4,991 to 5,218 um2 in the first placed run), and the 52% target
-# holds for the placed tile, so the core is sized for the grown area.
-set placement_growth 1.05
+# Taps, port buffers, scan stitching and timing repair in placement add
+# about 9% to the synthesized cell area (4,100 um2 synthesized, 4,397 um2
+# placed in run T9 before its 729 port buffers), and the 52% target holds
+# for the placed tile, so the core is sized for the grown area.
+set placement_growth 1.09
 set core_margin      1.08
 
 # ----------------------------------------------------------------------------

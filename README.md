@@ -10,75 +10,85 @@ reduction, a 32-bit value. It is built in ASAP7 as sixteen placements of one
 lane tile (`xlu_tile`, four lanes each) and a top (`xlu_top`) that holds the
 operation queue, decode, reduction return and the APB configuration port.
 
-![Placed top: the 4 by 4 tile array with the top's logic in the west strip and channels, M9 supply](runs/xlu_top_placed.png)
+![Routed lane tile: standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
-`integration.rst`, `design_review.rst`), and the run records are in `runs/`.
+`integration.rst`, `design_review.rst`), and the run records are in `runs/`
+(`index.rst`, with the sign-off excerpt `signoff_xlu_tile.txt`).
 
 ## Status
 
-This is the trial netlist: full-size RTL, testbench, constraints and both
-levels placed on their floorplans at the real clock. Clock trees, scan
-stitching, routing, GDS and the full sign-off have not been run, so nothing
-is signed off yet. RTL freeze has not been declared.
+The lane tile is routed and has had its first full sign-off run. It passes
+24 checks, DRC, LVS and IR drop among them, and fails `slack` and
+`electrical`, so nothing is signed off yet. The top is placed and has its
+clock tree; its first global route ended with 49,219 overflows, so it has
+no routed database, GDS or sign-off run yet. RTL freeze has not been
+declared.
 
-The targets against the measured figures are given in the table below.
-Tile figures come from commit `21db901` (run T5 of `runs/`) and top
-figures from commit `0caa8bd` (run P3), unless the row says otherwise. Timing is OpenROAD's estimate after
-placement at SS with ideal clocks, 5% derates and 27 ps uncertainty, not
-sign-off timing.
+The targets against the measured figures are given in the table below. Tile
+figures come from run T9 (RTL of commit `ddd8c92`, the flow of commit
+`baf10c6` without its tile port buffers) and its sign-off run; top figures
+come from run P4 and its clock tree stage on the T9 tile views. Top timing
+is the flow's own estimate, not sign-off.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS, 5% OCV | tile WNS +0.2 ps, TNS 0; top WNS +0.4 ps, TNS 0 (placed, ideal clocks) | T5, P3 | open until routed sign-off |
-| Hold at SS and FF | no violation | not run (no clock tree) | | open |
-| Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | signoff bench | met in RTL simulation |
-| Permute latency | at most 8 | 8 | signoff bench | met in RTL simulation |
-| Scan latency | at most 17 | 16 | signoff bench | met in RTL simulation |
-| Reduction latency | at most 17 | 11 | signoff bench | met in RTL simulation |
-| Tile cells | about 24,000 (estimate) | 34,274 synthesized at ENTRIES 4, 36,139 placed | T5 | about 40% over the estimate at the smallest ENTRIES, see spec section 10 |
-| Top own cells | about 11,000 (estimate) | 10,192 synthesized | P3 | |
-| SLVT share | at most 32% | tile 5.3%, top 5.0% of synthesized cells | T5, P3 | met at synthesis |
-| Tile utilization | 52%, square | 52.2%, 93.96 um square | T5 | met at placement |
-| Channels | at most 12 um | 11.88 um | P3 | met |
-| Outline | near square | 453.8 by 438.2 um | P3 | |
-| Clock insertion | at most 590 ps, skew 100 ps | not run | | open |
-| Static IR drop | 0.75% tile, 2.25% top | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Core clock, tile | 889 ps at SS, 5% OCV | setup -112 ps (820 endpoints), TT -14 ps, FF +27 ps | T9 sign-off | open, in `signoff/pending` |
+| Hold, tile | no violation | -66 ps at SS, -45 ps at FF (inputs into the capture register) | T9 sign-off | open, in `signoff/pending` |
+| Shift mode, tile | 100 MHz | setup +894 ps at SS, hold as in function | T9 sign-off | hold open |
+| Core clock, top | 889 ps at SS | WNS -56 ps, TNS -9.6 ns after the tree (estimate) | P4 tree stage | open |
+| Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | T9 sign-off bench | met |
+| Permute latency | at most 8 | 8 | T9 sign-off bench | met |
+| Scan latency | at most 17 | 16 | T9 sign-off bench | met |
+| Reduction latency | at most 17 | 11 | T9 sign-off bench | met |
+| Tile cells | about 24,000 (estimate) | 33,493 synthesized at ENTRIES 4, 40,298 routed | T9 | about 40% over the estimate, see spec section 10 |
+| Top own cells | about 11,000 (estimate) | 11,028 synthesized (1,905 flops), 32,186 after the tree and hold repair | P4 | |
+| SLVT share | at most 32% | tile 6.9%, top 4.8% of cells | T9, P4 | met |
+| Tile utilization | 52%, square | 53.2% placed, 59.0% routed, 93.42 um square | T9 | open: placement is over 52 +- 1% |
+| Channels | at most 12 um | 11.88 um | P4 | met |
+| Outline | near square | 453.8 by 438.2 um | P4 | |
+| Clock insertion | at most 590 ps, skew 100 ps | tile 211 to 292 ps at SS; top tree 308 ps to the tile pins; all flops 511 to 577 ps at SS (estimate) | T9, P4 | flat figure open |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.47% (3.3 mV) | T9 sign-off | top open |
+| Power | | tile 10.7 mW at TT on the workload | T9 sign-off | |
+| DRC, LVS | clean | tile clean | T9 sign-off | top open |
+| Coverage | 90% of lines and branches | 100% at both levels | CI | met |
+| Mutants | all caught | tile 30 of 30 and 20 of 20, top 27 of 30 (3 equivalent) and 20 of 20 | CI | met |
 
 `ENTRIES` (register-file entries per lane, 4 to 12) is 4. The flow's own
 synthesis of the tile gave 33,638 cells at 4 entries, 36,372 at 8 and 40,183
-at 12 (before the last control change), so 4 comes nearest the 24,000-cell
-estimate. The tile still stands about 40% over it, mainly because of the
-scan slice (17 combiners over 14 register stages) and the delay-oriented
-mapping at SS.
+at 12, so 4 comes nearest the 24,000-cell estimate. The tile still stands
+about 40% over it, mainly because of the scan slice (17 combiners over 14
+register stages) and the delay-oriented mapping at SS.
 
 ## What is open
 
-- Clock trees, scan chain stitching, routing, fill, GDS, abstracts from the
-  routed tile, and every sign-off check that needs them (timing with
-  parasitics, clocks, power, IR drop, DRC, LVS, equivalence, crossings).
-- Coverage and gate-level simulation have not been run. Mutants run in CI.
-  The tile's run catches 30 of 30 mutants and 19 of 20 in control logic (the
-  survivor, `reset_q` stuck at 0 on the scan stage valid, needs a better
-  test). The top's run cannot start, because with no mutant on seven of the
-  ten bench runs fail on the RTL as Yosys reads it, while the RTL as written
-  passes all ten. The cause is not found, and the item stands in
-  `signoff/pending`.
-- The tile port budgets in `constraints/xlu_tile_func.sdc` were planned for
-  an 81 um tile and are not yet re-derived for the 94 um tile that the flow
-  built; the specification's port-budget table and the SDC differ in some
-  rows (for example `opnd_data` and `net3_out`).
-- The top's clock budget of 270 ps was set for a shorter trunk and has not
-  been rechecked.
-- Flat timing across the hierarchy, the scan shift simulation and the
-  four-state reset simulation are not written yet.
+- Top routing. The first global route overflowed on M6 over the tiles and in
+  the middle channel (29,193 of 49,219 overflows on M6), so the plan's M6
+  and M7 budget over the tiles (design review DR-5 and DR-9) does not hold
+  with the top's supply vias. No top detailed route, GDS or sign-off run
+  exists yet.
+- Tile timing. `ctl_valid` into the register file's entry gates misses by
+  112 ps: the gates' clock pins sit ahead of their buffer trees, so the
+  gating check gets about 80 ps less than a flop. Hold from the control
+  inputs into the capture register misses by 66 ps, where repair stopped
+  because the same paths miss setup. The result outputs miss their 735 ps
+  budget by 20 to 30 ps.
+- Tile electrical check: five clock-gate enables at 323 ps of slew against
+  320 ps. The flow now buffers every tile port, which T9 predates.
+- Flat timing, clock insertion and skew across the hierarchy have run only
+  with the top's placement-estimated parasitics. The scan shift and the
+  four-state reset simulations pass on the routed tile and the top's netlist
+  after its tree, not on a routed top.
+- RTL freeze, `make signoff`, and the review records for DR-5, DR-8, DR-9
+  and DR-11.
+
+Every unmet item stands in `signoff/pending`.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout's Python
-module, Python 3 with pytest, and the ASAP7 platform of
+Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout's Python module, Python 3 with pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 ## Commands
@@ -88,10 +98,16 @@ The test command, run by CI:
     make ci
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,mutants` at both levels, the tile flow through global
-placement, `signoff run --early` at both levels and the floorplan check.
-On a clean clone it took 11 minutes 55 seconds on 15 cores.
+lock,design,bench,coverage,mutants` at both levels (in the background), the
+tile flow through global placement with scan stitching, `signoff run
+--early` at both levels, the four-state reset simulation on the synthesized
+netlists and the floorplan and chain check.
 
-Other targets: `make tile-place`, `make tile-views`, `make top-place`,
-`make top-picture`, `make all`. Every stage reruns only when the content of
-its inputs changes. `build/` holds all results and is not committed.
+The tile builds with `make tile-synth`, `tile-floorplan`, `tile-gpl`,
+`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
+`tile-gds` and `tile-views`, and the top with `top-synth`, `top-floorplan`,
+`top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` and `top-gds`.
+`make check-scan`, `check-reset` and `check-floorplan` run the project's
+own checks on the final netlists, and `scripts/flat_timing.py` the flat
+timing. Every stage reruns only when the content of its inputs changes.
+`build/` holds all results and is not committed.
