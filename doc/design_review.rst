@@ -16,8 +16,9 @@ recomputed its budgets, and each fault below comes with the case that fails.
 The plan was fixed for every finding, and no requirement was eased. Findings
 DR-17 to DR-19 were found while the plan was written out as the design
 specification, DR-20 and DR-21 in the trial synthesis and placement of the
-first tile RTL, and DR-22 in the trial placement of the top. The findings are
-given in Table 1.1 with the bench run or flow run that covers each.
+first tile RTL, DR-22 in the trial placement of the top, and DR-23 in the
+first routed tile. The findings are given in Table 1.1 with the bench run or
+flow run that covers each.
 
 .. list-table:: Table 1.1 Review findings
    :header-rows: 1
@@ -257,3 +258,63 @@ given in Table 1.1 with the bench run or flow run that covers each.
        and the hold is made on the D side.
      - the top's placed timing from the ``opnd_`` ports, and every bench
        run (all pass unchanged)
+   * - DR-23
+     - ``ctl_valid`` fanned out inside the tile to the 512 W0/W1 data
+       selects and 16 entry gate enables behind the entry decode. The first
+       routed tile missed its budget by 150 ps there.
+     - high
+     - Kind and W0 entry are decoded in cycle 0 into the capture register,
+       and ``ctl_valid`` sits one gate ahead of each load. The W0 data select
+       waits for it only when W1 writes the same entry in that cycle.
+     - every bench run and the tile mutants (all caught), and the routed
+       tile's timing (run T9, still 112 ps short at the entry gates)
+
+2 Run records
+=============
+
+The findings that name a flow run are covered by the runs in Table 2.1. Run
+names are those of the run records.
+
+.. list-table:: Table 2.1 Runs for the review findings
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - ID
+     - Run
+     - Result
+   * - DR-5
+     - top first global route (P4)
+     - Fails. M7 over the array carries 54% of its capacity with 3,981
+       overflows, but M6 overflows 29,193 times of 49,219 in all, over every
+       tile row and most in the middle channel and along the row
+       boundaries. The budget per row does not hold on M6 with the top's
+       supply vias, and the top is not routed yet.
+   * - DR-6
+     - tile pins and detailed route (T9)
+     - Met. The pin script places 705 pins and the clock on frame east, 741
+       on west, 576 on south and 676 on north, within 1,162 of 1,901 tracks
+       on any edge, and the tile routes on M2 to M5 with no violation.
+   * - DR-8
+     - tile routed timing (T9)
+     - Cycle 14 closes within 8 ps: the paths from the last down-sweep
+       stage into the result register end at -7.7 ps (50 endpoints) in the
+       flow's extracted timing, against -112 ps for the tile's worst path.
+       The synthesis count of 33,493 cells includes the 17 combiners.
+   * - DR-9
+     - top first global route (P4)
+     - Open. The channel between columns 1 and 2 is among the most
+       congested places of the top, and no detailed route of the channels
+       exists yet.
+   * - DR-10
+     - tile tree (T9) and top tree (P4)
+     - The tile's tree spans 211 to 292 ps at SS, 72 ps over its 220 ps
+       budget at the worst flop with 45 ps of the port driver included, and
+       the top's H-tree reaches the sixteen tile pins at 308 ps within
+       0.6 ps. The top's estimate puts every flop at 511 to 577 ps at SS,
+       within 590 ps. The flat report on routed parasitics is open.
+   * - DR-11
+     - tile routed database (T9)
+     - Met in structure. The 32 bits of ``tree_down4_in`` (the row-end hop
+       from tile 3 into tile 4) and of ``tree_down8_in`` reach only their
+       wire stage registers, so no path from another tile ends in cycles 12
+       to 14.
