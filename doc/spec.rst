@@ -1027,8 +1027,8 @@ in Table 12.2, with the step per entry from the row above.
 
 The estimates for ``ENTRIES`` at 4 are given in Table 12.3 beside the measured
 values. The plan's estimates stand in the first three rows and those of
-section 10 in the others. The placed figures come from the first full flow
-run at 4 entries.
+section 10 in the others. The measured figures come from the routed tile of
+run T9 and the placed top of run P4 (the run records give both).
 
 .. table:: Table 12.3 Estimated and measured sizes at ENTRIES 4
 
@@ -1036,11 +1036,18 @@ run at 4 entries.
    Quantity                                  Estimate        Measured
    ========================================  ==============  ==================
    register-file entry, cells per tile       600             684 to 953
-   ``xlu_tile``, cells after synthesis       24,000          33,638
-   ``xlu_tile``, cell area after synthesis   3,300 um2       3,798 um2
-   ``xlu_tile``, placed cell area            4,310 um2       not yet measured
-   ``xlu_tile``, placed cells                about 35,300    not yet measured
-   ``xlu_tile``, die side                    93.4 um         not yet measured
-   ``xlu_top``, own cells                    11,000          not yet measured
-   unit, cells                               549,240         not yet measured
+   ``xlu_tile``, cells after synthesis       24,000          33,493
+   ``xlu_tile``, cell area after synthesis   3,300 um2       4,100 um2 (scan)
+   ``xlu_tile``, placed cell area            4,310 um2       4,397 um2
+   ``xlu_tile``, placed cells                about 35,300    35,397
+   ``xlu_tile``, routed cells                                40,298
+   ``xlu_tile``, die side                    93.4 um         93.42 um
+   ``xlu_top``, own cells                    11,000          11,028
+   unit, cells                               549,240         about 677,000
    ========================================  ==============  ==================
+
+The tile's synthesized area counts the scan flops. The routed count adds the
+clock tree and about 2,800 hold buffers, and the unit's count takes sixteen
+routed tiles and the top's 32,186 cells after its tree. The tile core is now
+sized for 9% growth over the synthesized area, so that placement stays near
+52% with a buffer at every port, and the next tile comes out near 95 um.
