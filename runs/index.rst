@@ -11,10 +11,13 @@ Tamarack-XLU run records
 ======
 
 Every run that decided something is listed in Table 1.1, failed ones too.
-Timing is at the SS corner (0.63 V, 100 C) with 5% derates, 27 ps setup
-uncertainty and ideal clocks, as estimated by OpenROAD after placement.
-No run has reached clock tree synthesis or routing yet, so the hold, overflow
-and DRC columns hold "not run".
+Setup timing is at the SS corner (0.63 V, 100 C) and hold at the FF corner,
+with 5% derates, 27 ps setup and 8 ps hold uncertainty. Runs up to P3 used
+ideal clocks after placement. From T7 on, the figures are the flow's own
+after the clock tree, and for routed runs after extraction with OpenRCX
+(the flow's report, not sign-off). Overflow is global-routing overflow, DRC
+the detailed router's violations. The cell count leaves out fill, decaps
+and taps.
 
 .. table:: Table 1.1 Runs
 
@@ -29,6 +32,11 @@ and DRC columns hold "not run".
    P1      xlu_top   first      placed     -385.6    n/a        not run     not run    not run   28,016   trial tile abstract 85 um
    P2      xlu_top   21db901    placed     -152.0    -33,763    not run     not run    not run   27,041   1,740 / 453.8 x 436.1 um
    P3      xlu_top   0caa8bd    placed     +0.4      0.0        not run     not run    not run   27,141   1,748 / 453.8 x 438.2 um
+   T6      xlu_tile  20932f6    tree       -95.9     -5,372     -64.9       not run    not run   37,092   4,552 / before repair
+   T7      xlu_tile  7ece1b4    tree       +7.3      0.0        +7.7        0          not run   41,132   4,863 / 94.0 um square
+   T8      xlu_tile  bda5a46    routed     -149.8    -77,136    -73.2       0          0         41,415   4,984 / 94.0 um square
+   T9      xlu_tile  ddd8c92    routed     -109.5    -49,987    -68.0       0          0         40,298   4,878 / 94.0 um square
+   P4      xlu_top   ddd8c92    placed     +0.4      0.0        +0.1        not run    not run   27,260   T9 tile views
    ======  ========  =========  =========  ========  =========  ==========  =========  ========  =======  ============================================
 
 Runs T1 to T4 came from RTL that changed between them, and their cell
@@ -136,8 +144,128 @@ origins from the north. The die height now holds the snapping, and P3 has
 margins of 13.77 (north), 12.04 (east) and 12.96 um (south), channels of
 11.88 um and a 30.24 um strip. The floorplan check passes on P3 and T5.
 
-3.6 Not run
------------
+3.6 T6 and T7, gated banks and the tile tree
+--------------------------------------------
 
-No clock tree, routing, extraction, power, IR drop, DRC or LVS has been run
-at either level, and no figure here is sign-off timing.
+The first tile tree (T6) put a three-level buffer tree behind each stage
+bank's single clock gate of 133 to 165 flops, and those banks reached 346 ps
+of insertion at SS against 254 ps for the rest. Each bank now has a gate
+per 40 flops (commit 7ece1b4), and T7 spans 230 to 318 ps with 82 to 88 ps
+of skew at SS. A tree in which the gates drove their flops directly, with
+no buffers behind them, was tried on the same placement and reached 385 ps,
+since a group's flops spread over the tile.
+
+::
+
+   corner ss   min 229.96  captured[20]         max 318.13  u_scan.u_down4_bank.q[131]
+   corner ff   min 129.19                       max 175.54
+
+Hold repair after T7 added 4,272 buffers (1,576 of them ending on a scan
+SI pin) and took utilization from 54.4% to 58.1%. Chains re-ordered by clock
+leaf after the tree cut that to 2,868 buffers but raised SI wire from 6.8 to
+11.5 mm and left setup repair short, so location order stays.
+
+Repair on global-routing parasitics did not finish its first pass in 25
+minutes, so the clock tree stage repairs with 30 ps of setup margin and the
+global routing stage only repairs slew and capacitance.
+
+3.7 T8, first routed tile
+-------------------------
+
+T8 is the first tile taken to detailed routing, with stitched chains and
+the port budgets of the 94 um tile. Global routing had no overflow (M2 at
+56%, M5 at 21%), and detailed routing ended with no violations after 38
+minutes on 8 threads (12.7 GB). At global routing the worst group was the
+scan enable at -273 ps, since the flow timed it against the core clock.
+The flow now carries the shift budget over to the core clock for the test
+controls (commit 2140f80).
+
+The worst paths after extraction ran from ``ctl_valid`` into the register
+file's entry gates and W0/W1 data selects (-150 ps): the valid fanned out to
+512 selects and 16 gate enables behind a decode. Commit ddd8c92 decodes kind
+and W0 entry in cycle 0 and puts ``ctl_valid`` one gate ahead of each load.
+The run had no fill, and sign-off's well check found 8,454 n-wells that
+reached no tap, so fill and decaps now go in ahead of detailed routing.
+
+3.8 T9, tile for the first full sign-off
+----------------------------------------
+
+T9 carries all of the above. Figures by stage:
+
+::
+
+   stage        wns_ps    tns_ps   hold_ps   cells  area_um2  util_%  slvt_%
+   3_place       -36.8    -8648.5    -7.3    35397   4397.0    53.2     6.3
+   4_cts        -102.1   -40305.0   -70.2    40296   4877.5    59.0     6.9
+   5_1_grt      -115.1   -56569.4   -73.2    40298   4877.7    59.0     6.9
+   6_final      -109.5   -49987.1   -68.0    40298   4877.7    59.0     6.9
+
+Detailed routing ended with no violations after 40.5 minutes (13.2 GB).
+The worst setup group is still ``ctl_valid`` into the entry gates
+(-109.5 ps), because a gate's clock pin sits ahead of its buffer tree and
+the gating check gets about 80 ps less than a flop. The worst hold groups
+are inputs with a zero minimum budget into the capture register
+(``ctl_select`` -47.5 ps at FF), where hold repair stopped because the same
+paths fail setup. The tree spans 211 to 292 ps at SS (81 ps skew) and 123 to
+169 ps at FF, including about 45 ps of the port driver at the clock pin.
+
+3.9 P4, top on the routed tile's views
+--------------------------------------
+
+The top was floorplanned, placed and stitched on the views of T9 and met
+the placement at +0.4 ps. Its H-tree reached the sixteen tile clock pins at
+307.5 to 308.1 ps at SS (192.0 to 192.5 ps at FF), and the top's own 1,849
+clock pins were balanced to the tiles' flops at 510.8 to 576.5 ps at SS.
+Repair after the tree left -56.3 ps (TNS -9.6 ns), worst from the pairing
+register into ``ctl_valid`` of tile 3 and from ``opnd_tag`` into the
+decode register, with hold at +7.3 ps.
+
+::
+
+   stage        wns_ps    tns_ps   hold_ps   cells  util_%  slvt_%
+   3_place        +0.4        0.0    +0.1    27260    73.5     2.6
+   4_1_tree     -178.0   -29524.6   -81.8    27992    73.6     2.6
+   4_cts         -56.3    -9631.3    +7.3    32186    73.8     4.8
+
+A global route of the rehearsal copy (the same top on the views of T8)
+ended after five passes and 12 minutes with the congestion below. Most of
+the overflow sits over the tiles on M6, in the channel between columns 1
+and 2 and along the row boundaries, where the top's supply vias to the
+tiles' M5 cross the horizontal tracks.
+
+::
+
+   Layer   Resource   Demand    Usage   Overflow
+   M2      1603816    587530   36.63%      1373
+   M3      1750595    635425   36.30%      2607
+   M4      1540534    814581   52.88%      6404
+   M5      1313810    666234   50.71%      5661
+   M6      2475433   1272417   51.40%     29193
+   M7      4021093   2180053   54.22%      3981
+
+3.10 Flat timing on the top's estimated parasitics
+--------------------------------------------------
+
+``scripts/flat_timing.py`` was run on the routed tile of T9 (its netlist
+and SPEF for every copy) and the top of P4 after its tree, with the top's
+parasitics estimated from placement. The figures are therefore an estimate
+for the top's wires.
+
+::
+
+   mode corner   setup_wns   hold_wns   clk insertion   skew   verdict
+   func ss          -195.7       -3.2   522.5 - 616.6   94.1   FAIL
+   func ff          +125.9       +5.0   310.2 - 384.5   74.3   PASS
+
+The worst setup path runs inside tile 13 from the down-sweep stride 8 wire
+stage, whose flop drives the top's 84 fF net to tile 15 directly with
+1,058 ps of slew before it reaches the tile's own logic. The port buffers
+now in the tile flow and buffering of the top's long nets address it. The
+insertion of 617 ps at SS exceeds the 590 ps limit by 27 ps.
+
+3.11 Not run
+------------
+
+The top has no detailed route, GDS or sign-off run, and the flat timing has
+not been run on routed top parasitics. No figure of the top is sign-off
+timing.
