@@ -47,7 +47,7 @@ is the flow's own estimate, not sign-off.
 | Tile utilization | 52%, square | 53.2% placed, 59.0% routed, 93.42 um square | T9 | open: placement is over 52 +- 1% |
 | Channels | at most 12 um | 11.88 um | P4 | met |
 | Outline | near square | 453.8 by 438.2 um | P4 | |
-| Clock insertion | at most 590 ps, skew 100 ps | tile 211 to 292 ps at SS; top tree 308 ps to the tile pins; all flops 511 to 577 ps at SS (estimate) | T9, P4 | flat figure open |
+| Clock insertion | at most 590 ps, skew 100 ps | flat 522 to 617 ps at SS, skew 94 ps; 310 to 385 ps at FF, skew 74 ps (top parasitics estimated) | T9 with P4, `runs/flat_timing_estimate.txt` | open: 27 ps over at SS |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.47% (3.3 mV) | T9 sign-off | top open |
 | Power | | tile 10.7 mW at TT on the workload | T9 sign-off | |
 | DRC, LVS | clean | tile clean | T9 sign-off | top open |
@@ -76,7 +76,8 @@ register stages) and the delay-oriented mapping at SS.
 - Tile electrical check: five clock-gate enables at 323 ps of slew against
   320 ps. The flow now buffers every tile port, which T9 predates.
 - Flat timing, clock insertion and skew across the hierarchy have run only
-  with the top's placement-estimated parasitics. The scan shift and the
+  with the top's placement-estimated parasitics: SS setup -196 ps inside
+  tile 13 behind an unbuffered 84 fF tile output, insertion up to 617 ps. The scan shift and the
   four-state reset simulations pass on the routed tile and the top's netlist
   after its tree, not on a routed top.
 - RTL freeze, `make signoff`, and the review records for DR-5, DR-8, DR-9
