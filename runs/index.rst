@@ -243,6 +243,21 @@ tiles' M5 cross the horizontal tracks.
    M6      2475433   1272417   51.40%     29193
    M7      4021093   2180053   54.22%      3981
 
+The top itself (P4) was then routed globally on the views of T9 with the
+same settings: 51,625 overflows (30,297 on M6) in 31.5 minutes, and setup
+at -415 ps and hold at -141 ps on the global-routing parasitics. Its
+overflowing gcells are drawn in ``xlu_top_congestion.png`` over the cell
+outlines (tiles white). Three causes stand out:
+
+* the middle channel at the north and south die edges and at every row
+  boundary, where all operand and result wires of the four columns funnel
+  through the ports placed near the middle of those edges
+* the boundary between rows 1 and 2 and the west half of the array, where
+  the control bundle from the strip and the stride-8 and stride-16
+  exchanges cross
+* rows of dots over every tile at the pitch of the top's supply vias from
+  M8 and M9 down to the tiles' M5 straps, which take M6 and M7 tracks
+
 3.10 Flat timing on the top's estimated parasitics
 --------------------------------------------------
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -11,8 +12,15 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 
-# abstracts of hardened blocks, for a level above them
-block_lefs = sys.argv[3:]
+# abstracts of hardened blocks, for a level above them, and with --overflow
+# REPORT the overflowing gcells of a global-routing congestion report
+arguments = sys.argv[3:]
+overflow_report = None
+if "--overflow" in arguments:
+    at = arguments.index("--overflow")
+    overflow_report = arguments[at + 1]
+    del arguments[at:at + 2]
+block_lefs = arguments
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # platform views, read in place
@@ -36,6 +44,19 @@ view.load_layout(def_file, options, True)
 # layer colours by name: cell outlines, supply straps and tile pins
 colours = {"OUTLINE": 0x5070b0, "M5": 0xd04040, "M4.PIN": 0x20a040, "M5.PIN": 0xe0a000, "M9": 0xb040b0}
 layout = view.cellview(0).layout()
+
+if overflow_report:
+    marker = re.compile(r"overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    with open(overflow_report) as report:
+        boxes = marker.findall(report.read())
+    if not boxes:
+        sys.exit(f"picture: no overflow markers in {overflow_report}")
+    overflow_layer = layout.layer(db.LayerInfo(999, 0, "OVERFLOW"))
+    for _, x0, y0, x1, y1 in boxes:
+        view.cellview(0).cell.shapes(overflow_layer).insert(
+            db.DBox(float(x0), float(y0), float(x1), float(y1)))
+    colours = {"OUTLINE": 0x9090a0, "OVERFLOW": 0xe02020}
+    print(f"picture: {len(boxes)} overflowing gcells")
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
