@@ -247,3 +247,15 @@ check-reset: $(TILE)/6_final.odb $(TOP)/6_final.odb
 check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py \
 	  --top $(TOP)/3_place.odb --tile $(TILE)/3_place.odb --stitched
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# The tile is signed off first, since the top's levels check reads its run.
+.PHONY: signoff
+signoff: tile-gds tile-views top-gds
+	signoff run signoff/xlu_tile.toml -j 8
+	signoff run signoff/xlu_top.toml -j 8
+	$(MAKE) check-floorplan check-scan check-reset
+	python3 scripts/flat_timing.py --jobs 2 --threads 8
