@@ -21,8 +21,8 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 The lane tile is routed and has had its first full sign-off run. It passes
 24 checks, DRC, LVS and IR drop among them, and fails `slack` and
 `electrical`, so nothing is signed off yet. The top is placed and has its
-clock tree; its first global route ended with 49,219 overflows, so it has
-no routed database, GDS or sign-off run yet. RTL freeze has not been
+clock tree; its global route ended with 51,625 overflows, so it has no
+routed database, GDS or sign-off run yet. RTL freeze has not been
 declared.
 
 The targets against the measured figures are given in the table below. Tile
@@ -62,11 +62,15 @@ register stages) and the delay-oriented mapping at SS.
 
 ## What is open
 
-- Top routing. The first global route overflowed on M6 over the tiles and in
-  the middle channel (29,193 of 49,219 overflows on M6), so the plan's M6
-  and M7 budget over the tiles (design review DR-5 and DR-9) does not hold
-  with the top's supply vias. No top detailed route, GDS or sign-off run
-  exists yet.
+- Top routing. The global route on the T9 views overflowed 51,625 times
+  (30,297 on M6), so the plan's M6 and M7 budget over the tiles (design
+  review DR-5 and DR-9) does not hold. `runs/xlu_top_congestion.png` shows
+  three causes: operands and results funnelling through the middle channel
+  to ports near the middle of the north and south edges, the row 1/2
+  boundary where the control bundle and the stride-8 and stride-16
+  exchanges cross, and the top's supply vias down to the tiles' M5, which
+  take M6 and M7 tracks. No top detailed route, GDS or sign-off run exists
+  yet.
 - Tile timing. `ctl_valid` into the register file's entry gates misses by
   112 ps: the gates' clock pins sit ahead of their buffer trees, so the
   gating check gets about 80 ps less than a flop. Hold from the control
