@@ -291,7 +291,7 @@ names are those of the run records.
        supply vias, and the top is not routed yet.
    * - DR-6
      - tile pins and detailed route (T9)
-     - Met. The pin script places 705 pins and the clock on frame east, 741
+     - Met. The pin script places 704 pins and the clock on frame east, 741
        on west, 576 on south and 676 on north, within 1,162 of 1,901 tracks
        on any edge, and the tile routes on M2 to M5 with no violation.
    * - DR-8
