@@ -385,9 +385,11 @@ proc path_class {path_end} {
   }
   set end_region [lindex $regions 0]
   set start_region [lindex $regions end]
+  # A chain hop that leaves a tile on one scan port and enters it again on
+  # the next meets only top wire, so all its pins belong to the tile.
   set crossing [expr {[llength [lsort -unique $regions]] > 1}]
   if {!$crossing} {
-    error "path to [get_full_name [$path_end pin]] stays in one region"
+    return "tile through top"
   }
   if {$start_region eq "top" && $end_region eq "top"} {
     return "top through tile"
