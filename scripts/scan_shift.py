@@ -15,6 +15,9 @@ from gate_sim import CheckError, fail, kit_models, run, rvt_copy
 from netlist import cell_outputs, read_netlist
 
 BENCH = "tb/gate/xlu_scan_shift_tb.sv"
+SCAN_FLOP = re.compile(r"\bSDFHx\d_ASAP7_75t_R\b")
+DELAYED_FLOP = "xlu_gate_sdfh"
+DELAYED_FLOP_MODEL = "tb/gate/cells/xlu_gate_sdfh.v"
 BENCH_TOP = "xlu_scan_shift_tb"
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
@@ -410,10 +413,19 @@ def main():
 
     # Simulate
     write_bench_files(args.out, top, chains)
-    sources = [rvt_copy(path, args.out) for path in args.netlists]
+    # Scan flops take the project's model with a unit clock-to-output delay,
+    # so that no zero-delay race through the clock tree skips a stage.
+    sources = []
+    for path in args.netlists:
+        copy = rvt_copy(path, args.out)
+        with open(copy) as netlist:
+            text = netlist.read()
+        with open(copy, "w") as netlist:
+            netlist.write(SCAN_FLOP.sub(DELAYED_FLOP, text))
+        sources.append(copy)
     image = os.path.join(args.out, "scan.vvp")
     command = ["iverilog", "-g2012", "-o", image, "-s", BENCH_TOP, "-I", args.out,
-               BENCH] + sources + models
+               BENCH, DELAYED_FLOP_MODEL] + sources + models
     code, seconds, text = run(command, os.path.join(args.out, "compile.log"))
     if code != 0 or not os.path.isfile(image):
         for line in [line for line in text.splitlines() if "error" in line.lower()][:10]:
