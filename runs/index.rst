@@ -278,7 +278,19 @@ stage, whose flop drives the top's 84 fF net to tile 15 directly with
 now in the tile flow and buffering of the top's long nets address it. The
 insertion of 617 ps at SS exceeds the 590 ps limit by 27 ps.
 
-3.11 Not run
+3.11 Scan shift on the top
+--------------------------
+
+``scripts/scan_shift.py`` traced seventeen chains in the top's netlist after
+its tree and the routed tile's netlist. In the first simulation sixteen
+passed and chain 10 showed every bit one shift early, with five misses. The
+kit's flop models switch in zero time and clock buffers add only delta
+cycles, so a flop on a deeper branch took its neighbour's new output in the
+same edge. With a project model of the scan flop that has 1 ps from clock to
+output, all seventeen chains shift with their traced length (4,284 or 4,285
+and 52) and polarity, in 8 minutes of simulation.
+
+3.12 Not run
 ------------
 
 The top has no detailed route, GDS or sign-off run, and the flat timing has

@@ -51,6 +51,7 @@ is the flow's own estimate, not sign-off.
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.47% (3.3 mV) | T9 sign-off | top open |
 | Power | | tile 10.7 mW at TT on the workload | T9 sign-off | |
 | DRC, LVS | clean | tile clean | T9 sign-off | top open |
+| Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,284 or 4,285 and one of 52; the shift simulation passes every chain | T9, P4 | top not routed |
 | Coverage | 90% of lines and branches | 100% at both levels | CI | met |
 | Mutants | all caught | tile 30 of 30 and 20 of 20, top 27 of 30 (3 equivalent) and 20 of 20 | CI | met |
 
