@@ -258,6 +258,17 @@ outlines (tiles white). Three causes stand out:
 * rows of dots over every tile at the pitch of the top's supply vias from
   M8 and M9 down to the tiles' M5 straps, which take M6 and M7 tracks
 
+A second copy of the top with M8 straps of 0.8 um in place of 1.6 um over
+the tiles, so that each supply stack to the tiles' M5 takes half as many M6
+and M7 tracks, routed globally to 49,855 overflows (29,009 on M6) against
+51,625 (30,297). The supply stacks are thus a small part of the
+congestion, and the pin escape through the channels and the demand over
+the tiles carry the rest.
+
+The detailed route of P4 was started on 8 threads. After its first pass it
+held 42,000 violations and was still at 40,857 in its second, so it was
+stopped when the session ended.
+
 3.10 Flat timing on the top's estimated parasitics
 --------------------------------------------------
 
