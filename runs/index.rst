@@ -265,9 +265,10 @@ and M7 tracks, routed globally to 49,855 overflows (29,009 on M6) against
 congestion, and the pin escape through the channels and the demand over
 the tiles carry the rest.
 
-The detailed route of P4 was started on 8 threads. After its first pass it
-held 42,000 violations and was still at 40,857 in its second, so it was
-stopped when the session ended.
+The detailed route of P4 was started on 8 threads. Its first pass took
+about 45 minutes and left about 42,000 violations, and its second pass had
+brought them to 13,588 at 90% when it was stopped after 65 minutes, for
+lack of time to converge. No routed top database exists.
 
 3.10 Flat timing on the top's estimated parasitics
 --------------------------------------------------
