@@ -70,8 +70,11 @@ register stages) and the delay-oriented mapping at SS.
   to ports near the middle of the north and south edges, the row 1/2
   boundary where the control bundle and the stride-8 and stride-16
   exchanges cross, and the top's supply vias down to the tiles' M5, which
-  take M6 and M7 tracks. No top detailed route, GDS or sign-off run exists
-  yet.
+  take M6 and M7 tracks. Halving the M8 straps over the tiles cut the
+  overflow by 4% only. A detailed route of the top went from about 42,000
+  violations after its first pass to 13,588 late in its second and was
+  stopped unfinished, so no routed top database, GDS or sign-off run
+  exists yet.
 - Tile timing. `ctl_valid` into the register file's entry gates misses by
   112 ps: the gates' clock pins sit ahead of their buffer trees, so the
   gating check gets about 80 ps less than a flop. Hold from the control
