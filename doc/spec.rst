@@ -21,8 +21,9 @@ The unit is built in ASAP7 as two levels. The lane tile ``xlu_tile`` holds
 four lanes and is hardened once and placed sixteen times in a 4 by 4 array.
 The top ``xlu_top`` holds the operation queue and decoder, the reduction
 return, the APB configuration registers and the resets, and it owns every wire
-between tiles. The unit contains about 549,000 cells on an outline of about
-452 by 434 um (section 10).
+between tiles. The unit was planned at about 549,000 cells on an outline of
+about 452 by 434 um (section 10). The first routed tile and the placed top
+give about 677,000 cells on an outline of 453.8 by 438.2 um (section 12).
 
 Ports, operation codes, registers, errors and resets at the boundary are
 defined in the Tamarack-XLU interface specification. This document gives the
