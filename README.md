@@ -111,7 +111,7 @@ lock,design,bench,coverage,mutants` at both levels (in the background), the
 tile flow through global placement with scan stitching, `signoff run
 --early` at both levels, the four-state reset simulation on the synthesized
 netlists and the floorplan and chain check. On a clean clone it passed all
-nine steps in 16 minutes 26 seconds on 15 cores (commit `369822f`).
+nine steps in 17 minutes 19 seconds on 15 cores (commit `cbf6039`).
 
 The tile builds with `make tile-synth`, `tile-floorplan`, `tile-gpl`,
 `tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
