@@ -53,7 +53,7 @@ endef
 OPENROAD_RUN  = DESIGN=xlu_tile SDC_FILE=$(TILE_SDC) $(OPENROAD) -no_init -exit -threads 4
 
 .PHONY: all FORCE tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route \
-        tile-final tile-gds tile-views tile-picture clean-tile
+        tile-final tile-eco tile-gds tile-views tile-picture clean-tile
 FORCE:
 
 all: tile-views tile-picture
@@ -133,7 +133,7 @@ tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_2_route.odb
 tile-final: $(TILE)/6_final.odb
-tile-gds: $(TILE)/6_final.gds
+tile-gds: $(TILE)/7_eco.gds
 
 $(STAMPS)/cts.sha: $(TILE)/3_place.odb FORCE
 	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/cts.tcl $(TILE_SDC))
@@ -160,6 +160,15 @@ $(STAMPS)/final.sha: $(TILE)/5_2_route.odb FORCE
 $(TILE)/6_final.odb: $(STAMPS)/final.sha
 	$(call run,6_final,ROUTE_STEP=final $(OPENROAD_RUN) flow/lib/route.tcl)
 
+# Timing repair on the extracted routed database, routed again in place
+tile-eco: $(TILE)/7_eco.odb
+
+$(STAMPS)/eco.sha: $(TILE)/6_final.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/eco.tcl flow/xlu_tile/eco.tcl $(TILE_SDC))
+
+$(TILE)/7_eco.odb: $(STAMPS)/eco.sha
+	$(call run,7_eco,FLOW_THREADS=8 $(OPENROAD_RUN) flow/xlu_tile/eco.tcl)
+
 # ----------------------------------------------------------------------------
 # Layout streams
 # ----------------------------------------------------------------------------
@@ -171,11 +180,11 @@ STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a
 STREAM       = $(PYTHON_EXE) flow/lib/stream.py --technology $(PLATFORM)/KLayout/asap7.lyt \
                  $(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_GDS),--gds $(gds))
 
-$(STAMPS)/gds.sha: $(TILE)/6_final.odb FORCE
-	$(call stamp,$@,$(TILE)/6_final.def flow/lib/stream.py)
+$(STAMPS)/gds.sha: $(TILE)/7_eco.odb FORCE
+	$(call stamp,$@,$(TILE)/7_eco.def flow/lib/stream.py)
 
-$(TILE)/6_final.gds: $(STAMPS)/gds.sha
-	$(call run,6_gds,$(STREAM) --def $(TILE)/6_final.def --top xlu_tile --out $@)
+$(TILE)/7_eco.gds: $(STAMPS)/gds.sha
+	$(call run,7_gds,$(STREAM) --def $(TILE)/7_eco.def --top xlu_tile --out $@)
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -186,18 +195,18 @@ VIEW_CORNERS := ss tt ff
 
 tile-views: $(VIEWS)/xlu_tile.lef $(foreach c,$(VIEW_CORNERS),$(VIEWS)/xlu_tile_$(c).lib)
 
-$(STAMPS)/views.sha: $(TILE)/6_final.odb FORCE
+$(STAMPS)/views.sha: $(TILE)/7_eco.odb FORCE
 	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/views.tcl $(TILE_SDC))
 
 $(VIEWS)/xlu_tile.lef: $(STAMPS)/views.sha
 	@mkdir -p $(@D)
-	$(call run,4_lef,VIEW=lef $(OPENROAD_RUN) flow/lib/views.tcl)
+	$(call run,7_lef,VIEW=lef VIEW_STAGE=7_eco $(OPENROAD_RUN) flow/lib/views.tcl)
 
 # Each corner is written in a session of its own, so that no view takes
 # another corner's clock-to-output arcs.
 $(VIEWS)/xlu_tile_%.lib: $(STAMPS)/views.sha
 	@mkdir -p $(@D)
-	$(call run,4_lib_$*,VIEW=$* $(OPENROAD_RUN) flow/lib/views.tcl)
+	$(call run,7_lib_$*,VIEW=$* VIEW_STAGE=7_eco $(OPENROAD_RUN) flow/lib/views.tcl)
 
 # ----------------------------------------------------------------------------
 # Tile picture
@@ -235,12 +244,12 @@ ci:
 
 .PHONY: check-scan check-reset check-floorplan
 
-check-scan: $(TILE)/6_final.odb $(TOP)/6_final.odb
-	python3 scripts/scan_shift.py $(TILE)/6_final.v --top xlu_tile --out build/checks/scan_tile
-	python3 scripts/scan_shift.py $(TOP)/6_final.v $(TILE)/6_final.v --top xlu_top --out build/checks/scan_top
+check-scan: $(TILE)/7_eco.odb $(TOP)/7_eco.odb
+	python3 scripts/scan_shift.py $(TILE)/7_eco.v --top xlu_tile --out build/checks/scan_tile
+	python3 scripts/scan_shift.py $(TOP)/7_eco.v $(TILE)/7_eco.v --top xlu_top --out build/checks/scan_top
 
-check-reset: $(TILE)/6_final.odb $(TOP)/6_final.odb
-	python3 scripts/reset_xcheck.py --top $(TOP)/6_final.v --tile $(TILE)/6_final.v --out build/checks/reset
+check-reset: $(TILE)/7_eco.odb $(TOP)/7_eco.odb
+	python3 scripts/reset_xcheck.py --top $(TOP)/7_eco.v --tile $(TILE)/7_eco.v --out build/checks/reset
 
 # The 52% utilization holds for the placed tile; the tree, hold repair and
 # fill that follow are reported in the run table.

@@ -57,8 +57,10 @@ set control_input        620
 # reset: the top's reset register 100 and the same wire
 set reset_input          620
 
-# ctl_valid: the top's pairing register 100 and the same wire, in cycle 1
-set valid_input          620
+# ctl_valid: the top's pairing register 100 and one repeated M6 and M7 net
+# of its own at about 0.7 ps/um, 400, in cycle 1. It reaches every cycle 1
+# clock gate, whose enable check comes about 100 ps ahead of the flops.
+set valid_input          500
 
 # tile_index: tied at the top, two core cycles
 set index_bound          1778
@@ -66,9 +68,11 @@ set index_bound          1778
 # red_total: launch 100, 325 um to the strip 290, capture 50, 422 spare
 set red_output           551
 
-# level 3, facing: level 2 launch 350, wire 10, capture 80, 422 spare
-set net3_input           571
-set net3_output          301
+# level 3, facing: split by the measured launch through the bypass and
+# levels 1 and 2 (645 ps in run T9) and a port buffer, 661, wire 10, and
+# the single capture level 191
+set net3_input           671
+set net3_output          201
 
 # levels 4 and 9, two pitches: 100, 190, 80, 492 spare
 set net_far_input        536

@@ -16,9 +16,9 @@ recomputed its budgets, and each fault below comes with the case that fails.
 The plan was fixed for every finding, and no requirement was eased. Findings
 DR-17 to DR-19 were found while the plan was written out as the design
 specification, DR-20 and DR-21 in the trial synthesis and placement of the
-first tile RTL, DR-22 in the trial placement of the top, and DR-23 in the
-first routed tile. The findings are given in Table 1.1 with the bench run or
-flow run that covers each.
+first tile RTL, DR-22 in the trial placement of the top, DR-23 and DR-24 in
+the first routed tiles, and DR-25 in the top's global route. The findings
+are given in Table 1.1 with the bench run or flow run that covers each.
 
 .. list-table:: Table 1.1 Review findings
    :header-rows: 1
@@ -268,6 +268,32 @@ flow run that covers each.
        waits for it only when W1 writes the same entry in that cycle.
      - every bench run and the tile mutants (all caught), and the routed
        tile's timing (run T9, still 112 ps short at the entry gates)
+   * - DR-24
+     - ``ctl_valid`` into the cycle 1 clock gates. A gate's enable check
+       comes about 100 ps ahead of the flops' clock and has 70 ps of setup,
+       so with the 620 ps input budget the signal reached the entry gates
+       8 ps late before any logic (run T9, 112 ps short).
+     - high
+     - Each register-file entry gate opens on the W0 entry select alone,
+       and a lane whose beat does not come holds its value through its
+       data select, which waits for ``ctl_valid``. The pairing register
+       drives ``ctl_valid`` on a repeated M6 and M7 net of its own, budgeted
+       at 400 ps, which leaves the tile 362 ps (specification Table 10.6).
+     - every bench run, and the tile's timing after its tree (run T10,
+       20 ps short, down from 84 ps) and the flat timing
+   * - DR-25
+     - The middle channel carries both stride-8 pairs. Columns 1 and 2 face
+       it with their frame west edges, so the 640 stride-8 wires of columns
+       0 and 2, the 640 of columns 1 and 3 and the control for columns 1 to
+       3 all cross it within each row, about 1,500 horizontal wires against
+       1,460 M6 tracks. The top's global route overflowed 27,466 to 239,961
+       times, most of it on M6 and at this channel (runs P4, P5).
+     - high
+     - None yet. The flow routes the top with repair buffers in the
+       channels, which carry part of the traffic on M2 to M4, and with
+       fewer supply stacks. A pin plan that keeps the stride-8 exchanges
+       of one pair of columns off the middle channel is open.
+     - the top's global and detailed route (runs P5, P6)
 
 2 Run records
 =============

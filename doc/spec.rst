@@ -80,6 +80,10 @@ of the allowed range of 4 to 12) in standard-cell flops, with write ports W0 and
 W1 and read ports A, B and C. Their entries and cycles are given in Table 4.1
 of the interface specification. Every entry of every lane has its own clock
 gate (``xlu_clock_gate``), enabled by its write decode and by ``test_mode``.
+The W0 part of the decode is the entry select of cycle 0, without
+``ctl_valid``, because the gate's enable check comes ahead of the flops'
+clock. A lane whose beat does not come holds its value through its write
+mux, which waits for ``ctl_valid``.
 W0 has priority over W1 in the write mux, and each read mux bypasses the write
 data of its own cycle. W1 takes its data from the result register one cycle
 after it is loaded, so both bypassed values come from registers. There is no
@@ -861,7 +865,13 @@ the pin driver.
 
 Where two registers share a hop, in two tiles or in a tile and the top, the
 time left after launch, wire and capture is split evenly between the two
-sides. On a path from a port or register of the top into a tile, the top's
+sides. The ``net3`` hop is the exception. Its launch through the read bypass
+and levels 1 and 2 took 645 ps in run T9, so the launching side is given that
+and a port buffer, and the capturing side keeps 191 ps for its single level.
+``ctl_valid`` is a second exception. It enables every cycle 1 clock gate,
+whose enable check comes about 100 ps ahead of the flops' clock, so it runs
+on a repeated M6 and M7 net of its own, budgeted at 0.7 ps/um, and the tile
+keeps 362 ps. On a path from a port or register of the top into a tile, the top's
 side is its port budget or launch and the wire, and the tile takes the rest.
 On a path from a tile to a port of the unit, the wire and the port budget lie
 outside the tile. The paths are given in Table 10.6.
@@ -874,9 +884,9 @@ outside the tile. The paths are given in Table 10.6.
    ``opnd_`` to the tile's capture register          0         315 (outside)    385   162 (tile)       862
    select expansion to the expanded ``ctl_`` fields  0         250 (top)        520   92 (tile)        862
    decode register to the other ``ctl_`` fields      0         100 (top)        520   242 (tile)       862
-   pairing register to ``ctl_valid``                 1         100 (top)        520   242 (tile)       862
+   pairing register to ``ctl_valid``                 1         100 (top)        400   362 (tile)       862
    reset register to ``reset``                                 100 (top)        520   242 (tile)       862
-   ``net3`` exchange                                 1         561 (tile)       10    291 (tile)       862
+   ``net3`` exchange                                 1         661 (tile)       10    191 (tile)       862
    ``net4`` and ``net9`` exchanges                   2, 6      346 (tile)       190   326 (tile)       862
    ``net5`` and ``net8`` exchanges                   3, 5      436 (tile)       10    416 (tile)       862
    ``net6`` exchange                                 4         326 (tile)       190   346 (tile)       862
@@ -917,8 +927,9 @@ delay of 1,778 ps (two cycles) with no hold check instead of a budget.
    ======================================================================  ============  =============
    ``opnd_data``                                                           700
    expanded ``ctl_`` fields                                                770
+   ``ctl_valid``                                                           500
    other ``ctl_*``, ``reset``                                              620
-   ``net3_in``, ``net3_out``                                               571           301
+   ``net3_in``, ``net3_out``                                               671           201
    ``net4_*``, ``net9_*``                                                  536           516
    ``net5_*``, ``net8_*``                                                  446           426
    ``net6_*``                                                              516           536

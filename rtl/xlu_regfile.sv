@@ -36,6 +36,7 @@ module xlu_regfile
   logic [ENTRIES-1:0]                       write0_hit;
   logic [ENTRIES-1:0]                       write1_match;
   logic [ENTRIES-1:0]                       write0_wins;
+  logic [ENTRIES-1:0]                       write0_open;
   logic [ENTRIES-1:0][TILE_LANES-1:0]       write1_hit;
 
   // ==========================================================================
@@ -52,14 +53,21 @@ module xlu_regfile
     // only when W1 writes the same entry.
     assign write0_wins[e] = write0_select[e] && (write0_valid || !write1_match[e]);
 
+    // The gate opens on the W0 select alone and the lane holds its value
+    // when the beat does not come. write0_valid arrives too late in cycle 1
+    // for the gate's enable check, whose clock is ahead of the flops' own.
+    assign write0_open[e] = write0_select[e];
+
     for (genvar j = 0; j < TILE_LANES; j++) begin : g_lane
 
       logic        lane_write;
+      logic        lane_keep;
       logic        lane_clk;
       logic [31:0] lane_value;
 
       assign write1_hit[e][j] = write1_match[e] && write1_lanes[j];
-      assign lane_write       = write0_hit[e] || write1_hit[e][j];
+      assign lane_write       = write0_open[e] || write1_hit[e][j];
+      assign lane_keep        = !write0_hit[e] && !write1_hit[e][j];
 
       xlu_clock_gate u_gate (
         .clk         (clk),
@@ -69,7 +77,9 @@ module xlu_regfile
       );
 
       always_ff @(posedge lane_clk) begin
-        lane_value <= write0_wins[e] ? write0_data[j] : write1_data[j];
+        if (!lane_keep) begin
+          lane_value <= write0_wins[e] ? write0_data[j] : write1_data[j];
+        end
       end
 
       assign storage[e][j] = lane_value;

@@ -302,7 +302,45 @@ same edge. With a project model of the scan flop that has 1 ps from clock to
 output, all seventeen chains shift with their traced length (4,284 or 4,285
 and 52) and polarity, in 8 minutes of simulation.
 
-3.12 Not run
+3.12 Top congestion trials (P5)
+-------------------------------
+
+Five copies of the top on the views of T9 were placed and routed globally
+with three passes each, to find what the overflow of P4 comes from. The
+nets in the overflowing gcells at the middle channel turned out to be the
+stride-8 and stride-32 exchanges and their repair buffers, not the
+operand and result buses. The trials are given below.
+
+::
+
+   trial  exchange nets      M8 pairs  M9 width  M6-M7 adj  overflow  M6       M4
+   P5a    plain wires        4         1.6 um    0.20       239,961   128,184  75,204
+   P5b    plain wires        4         1.6 um    0.10       204,109   111,321  70,587
+   P5c    plain wires        2         1.6 um    0.10       195,202   110,861  65,882
+   P5d    plain wires        2         0.4 um    0.10       192,993   110,485  68,870
+   P5e    repaired as in P4  2         0.4 um    0.10        27,466    18,966   6,375
+
+In P5a to P5d, 17,956 tile-to-tile nets within 250 um were marked
+untouchable, so that only the tiles' output buffers drive them. The top
+then placed 21,007 cells instead of 27,260 and met timing at placement
+(+0.2 ps), but the global route overflowed four to seven times as much as
+with repair buffers. The buffers of P4 split each long exchange into
+segments, and the router carries the segments through the channels on M2
+to M4, which otherwise stand nearly empty (M2 13% used in P5d against 32%
+in P5e). The plain wires were given up.
+
+The cause lies in the pin plan. Columns 1 and 2 both have their frame west
+edge, with the stride-8 exchanges and the control, on the middle channel.
+All 640 stride-8 wires of the pair of columns 0 and 2 and all 640 of the
+pair of columns 1 and 3 therefore cross the middle channel in the same
+93 um band of each row, together with the control for columns 1 to 3,
+about 1,500 horizontal wires against 1,460 M6 tracks (design review
+DR-25). Fewer M8 pairs and narrower M9 straps over the channels take
+stacks out of M3 to M7 and help a little (5%). P5e, with repair buffers
+and both supply changes, has 47% less overflow than P4 and is the setting
+of the flow.
+
+3.13 Not run
 ------------
 
 The top has no detailed route, GDS or sign-off run, and the flat timing has

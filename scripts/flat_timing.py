@@ -100,8 +100,8 @@ def level_inputs(design, corners, netlist, spef):
                       glob.glob(os.path.join(signoff, "parasitics", "*")))
         print("note: %s lacks final.v or a corner's SPEF (holds %s), so the flow's files are read"
               % (signoff, ", ".join(held) or "neither"))
-    netlist = netlist or os.path.join(flow, "6_final.v")
-    spef = spef or os.path.join(flow, "6_final.spef")
+    netlist = netlist or os.path.join(flow, "7_eco.v")
+    spef = spef or os.path.join(flow, "7_eco.spef")
     found = {corner: spef.replace("{corner}", corner) for corner in corners}
     missing = sorted({path for path in [netlist] + list(found.values()) if not os.path.isfile(path)})
     if missing:

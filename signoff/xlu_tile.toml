@@ -8,8 +8,8 @@ design  = "designs/xlu_tile.json"
 
 [files]
 synth = "build/xlu_tile/1_synth.v"
-odb   = "build/xlu_tile/6_final.odb"
-gds   = "build/xlu_tile/6_final.gds"
+odb   = "build/xlu_tile/7_eco.odb"
+gds   = "build/xlu_tile/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -45,9 +45,15 @@ name      = ["red_total"]
 modes     = ["func"]
 output_ns = [0.0, 0.551]
 
-# Pairing and reset registers in the top
+# Pairing register in the top
 [[timing.port]]
-name      = ["ctl_valid", "reset"]
+name      = ["ctl_valid"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+# Reset register in the top
+[[timing.port]]
+name      = ["reset"]
 modes     = ["func"]
 input_ns  = [0.0, 0.620]
 
@@ -68,8 +74,8 @@ input_ns  = [0.0, 0.620]
 [[timing.port]]
 name      = ["net3_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.571]
-output_ns = [0.0, 0.301]
+input_ns  = [0.0, 0.671]
+output_ns = [0.0, 0.201]
 
 # Exchanges two pitches away
 [[timing.port]]

@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/xlu_top/1_synth.v"
-odb   = "build/xlu_top/6_final.odb"
-gds   = "build/xlu_top/6_final.gds"
+odb   = "build/xlu_top/7_eco.odb"
+gds   = "build/xlu_top/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,7 +31,7 @@ sdc  = ["constraints/xlu_top_shift.sdc"]
 [[macro]]
 name = "xlu_tile"
 lef  = "build/xlu_tile/views/xlu_tile.lef"
-gds  = "build/xlu_tile/6_final.gds"
+gds  = "build/xlu_tile/7_eco.gds"
 lib  = { slow = "build/xlu_tile/views/xlu_tile_ss.lib", typical = "build/xlu_tile/views/xlu_tile_tt.lib", fast = "build/xlu_tile/views/xlu_tile_ff.lib" }
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,9 @@
 source flow/lib/stage.tcl
 
 set view      $::env(VIEW)
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
 set view_dir  $out_dir/views
 file mkdir $view_dir
 

@@ -22,7 +22,8 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M2-M5 0.25
 
   # A buffer at every switching port, as sign-off asks
-  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  buffer_ports -inputs -buffer_cell $port_buffer
+  buffer_ports -outputs -buffer_cell $output_buffer
 
   global_placement -timing_driven -routability_driven -density $place_density
 

@@ -67,6 +67,10 @@ set strap_offset     5.4
 
 set place_density    0.60
 set port_buffer      BUFx2_ASAP7_75t_L
+
+# Outputs drive the top's wires unbuffered, up to two pitches (about 200 um
+# of M6 or M7 and 40 fF) on the exchanges.
+set output_buffer    BUFx4_ASAP7_75t_L
 set thread_count     [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ----------------------------------------------------------------------------

@@ -41,20 +41,21 @@ set tile_width  [ord::dbu_to_microns [$tile_box getDX]]
 set tile_height [ord::dbu_to_microns [$tile_box getDY]]
 set pitch_x [expr {[ord::dbu_to_microns [expr {[lindex $columns end] - [lindex $columns 0]}]] / ([llength $columns] - 1)}]
 set pitch_y [expr {[ord::dbu_to_microns [expr {[lindex $rows end] - [lindex $rows 0]}]] / ([llength $rows] - 1)}]
-set pair    [expr {2 * $upper_width + $upper_spacing}]
+set m8_pair [expr {2 * $upper_width + $upper_spacing}]
+set m9_pair [expr {2 * $m9_width + $m9_spacing}]
 
 # M9 runs north to south with one pair in the middle of every channel
 # between columns, where the rails of the channel rows meet it, and more
 # pairs over the tiles at the same pitch.
 set m9_pitch  [expr {$pitch_x / $straps_per_pitch}]
 set m9_centre [expr {[ord::dbu_to_microns [lindex $columns 0]] + $tile_width + ($pitch_x - $tile_width) / 2}]
-set m9_offset [expr {fmod($m9_centre - $pair / 2, $m9_pitch)}]
+set m9_offset [expr {fmod($m9_centre - $m9_pair / 2, $m9_pitch)}]
 
 # M8 runs east to west over each tile only, in pairs placed evenly about
 # the tile's middle so that every orientation gets the same grid, and
 # crosses every M5 strap of the tile.
 set m8_pitch  [expr {$pitch_y / $straps_per_pitch}]
-set m8_offset [expr {$tile_height / 2 - ($straps_per_pitch - 1) * $m8_pitch / 2 - $pair / 2}]
+set m8_offset [expr {$tile_height / 2 - ($straps_per_pitch - 1) * $m8_pitch / 2 - $m8_pair / 2}]
 
 # ----------------------------------------------------------------------------
 # Grid of the strip, channels and margins
@@ -65,7 +66,7 @@ set m8_offset [expr {$tile_height / 2 - ($straps_per_pitch - 1) * $m8_pitch / 2 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing \
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $stack_cut_pitch

@@ -64,8 +64,14 @@ set rail_width       0.018
 set rail_pitch       0.54
 set upper_width      1.6
 set upper_spacing    1.6
+
+# M9 stacks down to the rails of every row it crosses, and each stack
+# blocks M3 to M8 under the strap's width, so the straps stay narrow where
+# they run along the channels.
+set m9_width         0.4
+set m9_spacing       0.4
 set stack_cut_pitch  0.114
-set straps_per_pitch 4
+set straps_per_pitch 2
 set m8_resistance    8.4e-3
 set m9_resistance    8.9e-3
 
@@ -123,7 +129,7 @@ set clock_leaf_per_tile      1
 # The tiles own M1 to M5 under their outlines; the top routes to M7.
 set signal_layers          M2-M7
 set clock_layers           M4-M7
-set route_adjustments      {M2-M5 0.25 M6-M7 0.20}
+set route_adjustments      {M2-M5 0.25 M6-M7 0.10}
 
 # The top's first global route ended with 49,219 overflows, mostly on M6
 # over the tiles, and each pass took three minutes, so it stops after five.
