@@ -244,12 +244,12 @@ ci:
 
 .PHONY: check-scan check-reset check-floorplan
 
-check-scan: $(TILE)/7_eco.odb $(TOP)/7_eco.odb
+check-scan: $(TILE)/7_eco.odb $(TOP)/6_final.odb
 	python3 scripts/scan_shift.py $(TILE)/7_eco.v --top xlu_tile --out build/checks/scan_tile
-	python3 scripts/scan_shift.py $(TOP)/7_eco.v $(TILE)/7_eco.v --top xlu_top --out build/checks/scan_top
+	python3 scripts/scan_shift.py $(TOP)/6_final.v $(TILE)/7_eco.v --top xlu_top --out build/checks/scan_top
 
-check-reset: $(TILE)/7_eco.odb $(TOP)/7_eco.odb
-	python3 scripts/reset_xcheck.py --top $(TOP)/7_eco.v --tile $(TILE)/7_eco.v --out build/checks/reset
+check-reset: $(TILE)/7_eco.odb $(TOP)/6_final.odb
+	python3 scripts/reset_xcheck.py --top $(TOP)/6_final.v --tile $(TILE)/7_eco.v --out build/checks/reset
 
 # The 52% utilization holds for the placed tile; the tree, hold repair and
 # fill that follow are reported in the run table.

@@ -26,11 +26,13 @@ if {![info exists port_driver]} {
 # ----------------------------------------------------------------------------
 
 # A hop between tiles has one cycle less the setup uncertainty, 862 ps.
-# Wire is 0.9 ps/um at SS, as timed on the placed top, over pin-to-pin
-# distances of the real floorplan (pitch 105.84 um). The figures are:
+# Wire between tiles is 0.9 ps/um at SS, as timed on the placed top, over
+# pin-to-pin distances of the real floorplan (pitch 105.84 um). The top's
+# own nets from the strip and its edge ports are repeated on M6 and M7 and
+# take 0.7 ps/um. The figures are:
 #
 #   wire      facing 10, two pitches 190, diagonal 370, row end 380,
-#             operands 385, results 380, strip to column 3 520,
+#             operands 300, results 300, strip to column 3 400,
 #             tile 15 to the strip 290
 #   launch    register 100, level 2 350, select expansion 150 more
 #   capture   one level 80, levels 6 and 7 120, result 200, combine 400,
@@ -42,24 +44,24 @@ if {![info exists port_driver]} {
 # the capture plus its share. From the top's ports and registers the tile
 # takes whatever the top's side leaves.
 
-# operands: the top's 315 in, then 425 um of M7 down to row 3
-set opnd_input           700
+# operands: the top's 315 in, then 425 um of repeated M7 down to row 3
+set opnd_input           615
 
-# results: 424 um of M7 from row 0 to the south edge, then the top's 355 out
-set res_output           735
+# results: 424 um of repeated M7 from row 0 to the south edge, then the
+# top's 355 out
+set res_output           655
 
 # control: decode register 100, select expansion 150, 577 um from the strip
-set select_input         770
+# on repeated M6 and M7, 400
+set select_input         650
 
 # control fields straight from the decode register: 100 and the same wire
-set control_input        620
+set control_input        500
 
 # reset: the top's reset register 100 and the same wire
-set reset_input          620
+set reset_input          500
 
-# ctl_valid: the top's pairing register 100 and one repeated M6 and M7 net
-# of its own at about 0.7 ps/um, 400, in cycle 1. It reaches every cycle 1
-# clock gate, whose enable check comes about 100 ps ahead of the flops.
+# ctl_valid: the top's pairing register 100 and the same wire, in cycle 1
 set valid_input          500
 
 # tile_index: tied at the top, two core cycles

@@ -276,9 +276,10 @@ are given in Table 1.1 with the bench run or flow run that covers each.
      - high
      - Each register-file entry gate opens on the W0 entry select alone,
        and a lane whose beat does not come holds its value through its
-       data select, which waits for ``ctl_valid``. The pairing register
-       drives ``ctl_valid`` on a repeated M6 and M7 net of its own, budgeted
-       at 400 ps, which leaves the tile 362 ps (specification Table 10.6).
+       data select, which waits for ``ctl_valid``. The top's nets from the
+       strip are budgeted as repeated M6 and M7 routes at 0.7 ps/um, which
+       leaves the tile 362 ps after ``ctl_valid`` (specification Table
+       10.6).
      - every bench run, and the tile's timing after its tree (run T10,
        20 ps short, down from 84 ps) and the flat timing
    * - DR-25

@@ -815,7 +815,11 @@ over the tile views, with parasitics estimated from placement. It is the
 median over 423 sampled nets between tiles longer than 150 um, whose worst
 reached 1.13 ps/um. With the resistance and capacitance of M6 or M7 the same
 nets take 0.71 or 0.63 ps/um, so the figure leaves room for routes that drop
-to lower layers in the channels. The distances are measured from pin to pin on the
+to lower layers in the channels. The top's own nets from the strip and from
+its edge ports are repeated and run on M6 and M7 for most of their length,
+so they are taken at 0.7 ps/um. At 0.9 ps/um the capture register's control
+inputs were left a setup window at SS narrower than the hold they need at FF
+(run T10). The distances are measured from pin to pin on the
 placed outline, with a tile of 93.96 um and channels of 11.88 um, or a pitch
 of 105.84 um. They are given in Table 10.4 for the longest hop of each kind
 that a position uses.
@@ -833,9 +837,10 @@ that a position uses.
                                                     ``tree_up8``, ``tree_up32``
    two pitches and a row, tile 11 to tile 13        ``tree_down8``                              408.9      370
    row end, tile 11 to tile 12                      ``tree_down4``                              420.8      380
-   north edge to the pins of row 3                  ``opnd_data``                               425.2      385
-   pins of row 0 to the south edge                  ``res_data``, ``res_mask``                  424.4      380
-   middle of the strip to the pins of column 3      ``ctl_*``, ``reset``, ``scan_*``            577        520
+   north edge to the pins of row 3                  ``opnd_data``                               425.2      300
+   pins of row 0 to the south edge                  ``res_data``, ``res_mask``                  424.4      300
+   middle of the strip to the pins of column 3      ``ctl_*``, ``reset``                        577        400
+   middle of the strip to the pins of column 3      ``scan_*``                                  577        520
    tile 15 to the strip                             ``red_total``                               324.5      290
    ===============================================  ==========================================  =========  ======
 
@@ -868,10 +873,7 @@ time left after launch, wire and capture is split evenly between the two
 sides. The ``net3`` hop is the exception. Its launch through the read bypass
 and levels 1 and 2 took 645 ps in run T9, so the launching side is given that
 and a port buffer, and the capturing side keeps 191 ps for its single level.
-``ctl_valid`` is a second exception. It enables every cycle 1 clock gate,
-whose enable check comes about 100 ps ahead of the flops' clock, so it runs
-on a repeated M6 and M7 net of its own, budgeted at 0.7 ps/um, and the tile
-keeps 362 ps. On a path from a port or register of the top into a tile, the top's
+On a path from a port or register of the top into a tile, the top's
 side is its port budget or launch and the wire, and the tile takes the rest.
 On a path from a tile to a port of the unit, the wire and the port budget lie
 outside the tile. The paths are given in Table 10.6.
@@ -881,11 +883,11 @@ outside the tile. The paths are given in Table 10.6.
    ================================================  ========  ===============  ====  ===============  ====
    Path                                              Cycle     Launching side   Wire  Capturing side   Sum
    ================================================  ========  ===============  ====  ===============  ====
-   ``opnd_`` to the tile's capture register          0         315 (outside)    385   162 (tile)       862
-   select expansion to the expanded ``ctl_`` fields  0         250 (top)        520   92 (tile)        862
-   decode register to the other ``ctl_`` fields      0         100 (top)        520   242 (tile)       862
+   ``opnd_`` to the tile's capture register          0         315 (outside)    300   247 (tile)       862
+   select expansion to the expanded ``ctl_`` fields  0         250 (top)        400   212 (tile)       862
+   decode register to the other ``ctl_`` fields      0         100 (top)        400   362 (tile)       862
    pairing register to ``ctl_valid``                 1         100 (top)        400   362 (tile)       862
-   reset register to ``reset``                                 100 (top)        520   242 (tile)       862
+   reset register to ``reset``                                 100 (top)        400   362 (tile)       862
    ``net3`` exchange                                 1         661 (tile)       10    191 (tile)       862
    ``net4`` and ``net9`` exchanges                   2, 6      346 (tile)       190   326 (tile)       862
    ``net5`` and ``net8`` exchanges                   3, 5      436 (tile)       10    416 (tile)       862
@@ -897,7 +899,7 @@ outside the tile. The paths are given in Table 10.6.
    ``tree_down4`` into its wire stage                11        266 (tile)       380   216 (tile)       862
    scan hop between a tile and the top's chain                 196              520   146              862
    ``red_total`` to the top's register               8         311 (tile)       290   261 (top)        862
-   tile result to ``res_``                           8, 16     127 (tile)       380   355 (outside)    862
+   tile result to ``res_``                           8, 16     207 (tile)       300   355 (outside)    862
    ``op_`` into the queue                                      400 (outside)          462 (top)        862
    ``red_`` register to port                         11        377 (top)              485 (outside)    862
    ================================================  ========  ===============  ====  ===============  ====
@@ -925,10 +927,9 @@ delay of 1,778 ps (two cycles) with no hold check instead of a budget.
    ======================================================================  ============  =============
    Ports                                                                   Input delay   Output delay
    ======================================================================  ============  =============
-   ``opnd_data``                                                           700
-   expanded ``ctl_`` fields                                                770
-   ``ctl_valid``                                                           500
-   other ``ctl_*``, ``reset``                                              620
+   ``opnd_data``                                                           615
+   expanded ``ctl_`` fields                                                650
+   other ``ctl_*``, ``reset``                                              500
    ``net3_in``, ``net3_out``                                               671           201
    ``net4_*``, ``net9_*``                                                  536           516
    ``net5_*``, ``net8_*``                                                  446           426
@@ -939,7 +940,7 @@ delay of 1,778 ps (two cycles) with no hold check instead of a budget.
    ``tree_down8_*``                                                        641           591
    ``tree_down4_*``                                                        646           596
    ``scan_in``, ``scan_out``                                               716           666
-   ``res_data``, ``res_mask``                                                            735
+   ``res_data``, ``res_mask``                                                            655
    ``red_total``                                                                         551
    ======================================================================  ============  =============
 
@@ -1063,3 +1064,19 @@ clock tree and about 2,800 hold buffers, and the unit's count takes sixteen
 routed tiles and the top's 32,186 cells after its tree. The tile core is now
 sized for 9% growth over the synthesized area, so that placement stays near
 52% with a buffer at every port, and the next tile comes out near 95 um.
+
+13 RTL freeze
+=============
+
+The RTL was frozen at commit ``d8e6eff``, the RTL of the tile run T10 and
+the top run P6. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, and each change is listed in Table 13.1
+with that reason.
+
+.. table:: Table 13.1 RTL changes after the freeze
+
+   ========  ==========================================  ===========================
+   Commit    Change                                      Reason
+   ========  ==========================================  ===========================
+   none
+   ========  ==========================================  ===========================

@@ -20,6 +20,9 @@ MODES = {
 }
 CORNERS = ["ss", "ff"]
 
+# The flow's last database of each level: the tile's is its ECO stage
+FINAL_STAGE = {"xlu_tile": "7_eco", "xlu_top": "6_final"}
+
 # Names a sign-off parasitics file may carry for each corner
 CORNER_NAMES = {
     "ss": ["ss", "SS", "slow", "WC"],
@@ -100,8 +103,8 @@ def level_inputs(design, corners, netlist, spef):
                       glob.glob(os.path.join(signoff, "parasitics", "*")))
         print("note: %s lacks final.v or a corner's SPEF (holds %s), so the flow's files are read"
               % (signoff, ", ".join(held) or "neither"))
-    netlist = netlist or os.path.join(flow, "7_eco.v")
-    spef = spef or os.path.join(flow, "7_eco.spef")
+    netlist = netlist or os.path.join(flow, FINAL_STAGE[design] + ".v")
+    spef = spef or os.path.join(flow, FINAL_STAGE[design] + ".spef")
     found = {corner: spef.replace("{corner}", corner) for corner in corners}
     missing = sorted({path for path in [netlist] + list(found.values()) if not os.path.isfile(path)})
     if missing:

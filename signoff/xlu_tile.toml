@@ -31,13 +31,13 @@ sdc  = ["constraints/xlu_tile_shift.sdc"]
 [[timing.port]]
 name      = ["opnd_data"]
 modes     = ["func"]
-input_ns  = [0.0, 0.700]
+input_ns  = [0.0, 0.615]
 
 # Results to the writeback arbiter
 [[timing.port]]
 name      = ["res_data", "res_mask"]
 modes     = ["func"]
-output_ns = [0.0, 0.735]
+output_ns = [0.0, 0.655]
 
 # Up-sweep total to the top's reduction register
 [[timing.port]]
@@ -45,30 +45,24 @@ name      = ["red_total"]
 modes     = ["func"]
 output_ns = [0.0, 0.551]
 
-# Pairing register in the top
+# Pairing and reset registers in the top
 [[timing.port]]
-name      = ["ctl_valid"]
+name      = ["ctl_valid", "reset"]
 modes     = ["func"]
 input_ns  = [0.0, 0.500]
-
-# Reset register in the top
-[[timing.port]]
-name      = ["reset"]
-modes     = ["func"]
-input_ns  = [0.0, 0.620]
 
 # Control through the select expansion
 [[timing.port]]
 name      = ["ctl_select", "ctl_partner_select", "ctl_fill", "ctl_kind", "ctl_exclusive"]
 modes     = ["func"]
-input_ns  = [0.0, 0.770]
+input_ns  = [0.0, 0.650]
 
 # Control straight from the decode register
 [[timing.port]]
 name      = ["ctl_init", "ctl_combiner", "ctl_load_en", "ctl_load_entry", "ctl_source",
              "ctl_merge", "ctl_save_en", "ctl_save_entry", "ctl_mask"]
 modes     = ["func"]
-input_ns  = [0.0, 0.620]
+input_ns  = [0.0, 0.500]
 
 # Level 3 exchange with the facing partner
 [[timing.port]]

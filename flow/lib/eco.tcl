@@ -25,7 +25,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Every instance's master and place, to find what repair added, resized or
-# moved. Fill comes out first and goes back in after legalization.
+# moved. Fill comes out first and goes back in after legalization, ahead of
+# routing.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -35,8 +36,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -56,45 +55,46 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+filler_placement $fill_cells
+global_connect
 
 # ----------------------------------------------------------------------------
-# Wires of changed cells
+# Routing again
 # ----------------------------------------------------------------------------
 
-# A net keeps its routing unless one of its cells is new, resized or moved.
-set changed_nets [dict create]
+# Routing only the nets of changed cells stopped on pins of untouched cells
+# without an access point (DRT-1231), so every signal and clock wire is
+# taken out and the level is routed again from a new global route.
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
+  if {![dict exists $before $name] || [dict get $before $name] ne
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set changed_nets [$net getName] $net
-    }
+    incr changed_cells
   }
 }
-dict for {name net} $changed_nets {
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr routed_nets
   }
 }
-puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
+puts "eco: $changed_cells cells changed, $routed_nets nets to route again"
 
-global_route -end_incremental -allow_congestion
+pin_access
+global_route -congestion_iterations $route_iterations -allow_congestion \
+  -congestion_report_file $report_dir/7_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route, fill and final files
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
 check_supply
 

@@ -66,7 +66,12 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
   load_stage 5_1_grt
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set route_passes {}
+  if {[info exists route_end_iteration]} {
+    set route_passes [list -droute_end_iter $route_end_iteration]
+  }
+  detailed_route {*}$route_passes -output_drc $report_dir/5_2_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
   save_stage 5_2_route
   report_drc_count $report_dir/5_2_route_drc.rpt
 }

@@ -66,6 +66,25 @@ set die_height [snap [expr {2 * [dbu $edge_margin] + $array_rows * $tile_height 
 # One pin of each layer that the tile uses for signals, as
 # {layer direction offset}, where the offset is its centre from the tile's
 # origin across the layer's tracks.
+#
+# A layer with only a few spilled pins (two tree pins on M3 at a 96 um tile)
+# is left out, because M3 and M5 tracks together admit no mirrored origin on
+# the site grid. The router reaches those pins off its tracks.
+set pins_on_layer [dict create]
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        dict incr pins_on_layer [$layer getName]
+      }
+    }
+  }
+}
+
 set probes [dict create]
 foreach mterm [$tile_master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -75,6 +94,10 @@ foreach mterm [$tile_master getMTerms] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]
       if {$layer eq "NULL" || [dict exists $probes [$layer getName]]} {
+        continue
+      }
+      if {[dict get $pins_on_layer [$layer getName]] < $probe_pin_count} {
+        puts "tile pins on [$layer getName] left off track: [dict get $pins_on_layer [$layer getName]]"
         continue
       }
       if {[$layer getDirection] eq "VERTICAL"} {
@@ -243,6 +266,10 @@ foreach inst [$block getInsts] {
 if {[dict size $placed] != $array_columns * $array_rows} {
   error "[dict size $placed] tiles placed, [expr {$array_columns * $array_rows}] expected"
 }
+
+source flow/xlu_top/spill_tracks.tcl
+add_spill_tracks $block $tile_master [dict keys [dict filter $pins_on_layer script {layer count} \
+  {expr {$count < $probe_pin_count}}]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs, rows and taps

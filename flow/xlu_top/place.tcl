@@ -44,7 +44,11 @@ report_stage 3_1_gpl
 # Electrical repair and detailed placement
 # ----------------------------------------------------------------------------
 
-repair_design
+# The tiles' output buffers drive every exchange without repair, but plain
+# exchange wires overflowed the global route about seven times as much as
+# wires split by repeaters, whose segments the router carries through the
+# channels (runs P5 and P6). Long nets are therefore split.
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 global_connect
 

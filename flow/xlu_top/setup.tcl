@@ -47,6 +47,7 @@ set channel_width    12.0
 set edge_margin      12.0
 set tile_halo        1.08
 set core_inset       1.08
+set probe_pin_count  16
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -80,6 +81,7 @@ set m9_resistance    8.9e-3
 # ----------------------------------------------------------------------------
 
 set place_density    0.60
+set max_wire_length  120
 set port_buffer      BUFx2_ASAP7_75t_L
 set thread_count     [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -134,6 +136,11 @@ set route_adjustments      {M2-M5 0.25 M6-M7 0.10}
 # The top's first global route ended with 49,219 overflows, mostly on M6
 # over the tiles, and each pass took three minutes, so it stops after five.
 set route_iterations       5
+
+# A detailed pass over the top took about 30 minutes on 8 threads in run
+# P4, and the violations fell slowly after the second, so the router stops
+# after its fourth pass and the rest is left to the report.
+set route_end_iteration    4
 set clear_clock_rules      1
 
 # Each gap takes fill of its neighbours' threshold voltage implant.

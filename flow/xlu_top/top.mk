@@ -83,14 +83,13 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place.sha
 # Top clock tree and routing
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-grt top-route top-final top-eco top-gds
+.PHONY: top-cts top-grt top-route top-final top-gds
 
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb
-top-eco: $(TOP)/7_eco.odb
-top-gds: $(TOP)/7_eco.gds
+top-gds: $(TOP)/6_final.gds
 
 TILE_VIEW_LIBS := $(foreach c,ss ff,$(TILE)/views/xlu_tile_$(c).lib)
 TOP_CORNERS_RUN = MACRO_VIEWS=$(TILE)/views/xlu_tile_%c.lib $(TOP_RUN)
@@ -119,19 +118,13 @@ $(TOP)/stamps/final.sha: $(TOP)/5_2_route.odb FORCE
 $(TOP)/6_final.odb: $(TOP)/stamps/final.sha
 	$(call run,6_final,ROUTE_STEP=final $(TOP_CORNERS_RUN) flow/lib/route.tcl)
 
-$(TOP)/stamps/eco.sha: $(TOP)/6_final.odb FORCE
-	$(call stamp,$@,$< $(TILE_VIEW_LIBS) $(TOP_LIBRARY) flow/lib/eco.tcl flow/xlu_top/eco.tcl $(TOP_SDC))
-
-$(TOP)/7_eco.odb: $(TOP)/stamps/eco.sha
-	$(call run,7_eco,FLOW_THREADS=8 $(TOP_CORNERS_RUN) flow/xlu_top/eco.tcl)
-
 # The tile's own layout goes into the top's stream with the cells.
-$(TOP)/stamps/gds.sha: $(TOP)/7_eco.odb $(TILE)/7_eco.gds FORCE
-	$(call stamp,$@,$(TOP)/7_eco.def $(TILE)/7_eco.gds flow/lib/stream.py)
+$(TOP)/stamps/gds.sha: $(TOP)/6_final.odb $(TILE)/7_eco.gds FORCE
+	$(call stamp,$@,$(TOP)/6_final.def $(TILE)/7_eco.gds flow/lib/stream.py)
 
-$(TOP)/7_eco.gds: $(TOP)/stamps/gds.sha
-	$(call run,7_gds,$(STREAM) --lef $(TILE_LEF) --macro-gds $(TILE)/7_eco.gds \
-	  --def $(TOP)/7_eco.def --top xlu_top --out $@)
+$(TOP)/6_final.gds: $(TOP)/stamps/gds.sha
+	$(call run,6_gds,$(STREAM) --lef $(TILE_LEF) --macro-gds $(TILE)/7_eco.gds \
+	  --def $(TOP)/6_final.def --top xlu_top --out $@)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
