@@ -208,6 +208,27 @@ $(VIEWS)/xlu_tile_%.lib: $(STAMPS)/views.sha
 	@mkdir -p $(@D)
 	$(call run,7_lib_$*,VIEW=$* VIEW_STAGE=7_eco $(OPENROAD_RUN) flow/lib/views.tcl)
 
+# Early views of the tile after its tree, on placement parasitics, so that
+# the top's floorplan, placement and tree can start before the tile is
+# routed. Pins and outline are those of the routed tile; the top's final
+# stage and sign-off read the routed views above.
+EARLY_VIEWS  := $(TILE)/views_cts
+
+.PHONY: tile-early-views
+tile-early-views: $(EARLY_VIEWS)/xlu_tile.lef $(foreach c,$(VIEW_CORNERS),$(EARLY_VIEWS)/xlu_tile_$(c).lib)
+
+$(STAMPS)/early_views.sha: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/views.tcl $(TILE_SDC))
+
+$(EARLY_VIEWS)/xlu_tile.lef: $(STAMPS)/early_views.sha
+	@mkdir -p $(@D)
+	$(call run,4_lef,VIEW=lef VIEW_STAGE=4_cts VIEW_DIR=$(@D) $(OPENROAD_RUN) flow/lib/views.tcl)
+
+$(EARLY_VIEWS)/xlu_tile_%.lib: $(STAMPS)/early_views.sha
+	@mkdir -p $(@D)
+	$(call run,4_lib_$*,VIEW=$* VIEW_STAGE=4_cts VIEW_DIR=$(@D) VIEW_PARASITICS=placement \
+	  $(OPENROAD_RUN) flow/lib/views.tcl)
+
 # ----------------------------------------------------------------------------
 # Tile picture
 # ----------------------------------------------------------------------------

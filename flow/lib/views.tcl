@@ -10,6 +10,9 @@ if {[info exists ::env(VIEW_STAGE)]} {
   set view_stage $::env(VIEW_STAGE)
 }
 set view_dir  $out_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------------
@@ -35,6 +38,13 @@ load_stage $view_stage $view
 set port_driver ""
 set ::clock_tree_built 1
 read_constraints
-read_spef $out_dir/$view_stage.spef
+# An early view of a stage before routing (the top's floorplan and tree
+# start from it) takes placement parasitics, and says so by its folder; a
+# routed stage without its SPEF is an error.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $out_dir/$view_stage.spef
+}
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
   $view_dir/${design_name}_$view.lib

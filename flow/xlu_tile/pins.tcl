@@ -140,12 +140,7 @@ proc edge_tracks {edge layer_name} {
 # Spread the units evenly over the free tracks. A unit needs adjacent tracks
 # and never straddles a strap. Returns pin and coordinate pairs and the units
 # that did not fit.
-proc spread_units {tracks pitch units} {
-  set demand 0
-  foreach unit $units {
-    incr demand [expr {[llength $unit] + 1}]
-  }
-  set spare [expr {max(0, [llength $tracks] - $demand)}]
+proc spread_try {tracks pitch units spare} {
   set count [llength $units]
   set placed {}
   set index 0
@@ -169,6 +164,28 @@ proc spread_units {tracks pitch units} {
     incr index [expr {$width + 1 + $gap}]
   }
   return [list $placed {}]
+}
+
+# Tracks skipped so that a unit does not straddle a strap come out of the
+# spare tracks: with too few left, the spread is tried again with fewer
+# spare tracks between units, down to none, before units go to the next layer.
+proc spread_units {tracks pitch units} {
+  set demand 0
+  foreach unit $units {
+    incr demand [expr {[llength $unit] + 1}]
+  }
+  set spare [expr {max(0, [llength $tracks] - $demand)}]
+  while 1 {
+    set result [spread_try $tracks $pitch $units $spare]
+    if {[llength [lindex $result 1]] == 0 || $spare == 0} {
+      return $result
+    }
+    set short 0
+    foreach unit [lindex $result 1] {
+      incr short [expr {[llength $unit] + 1}]
+    }
+    set spare [expr {max(0, $spare - $short)}]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -9,8 +9,10 @@
 
 TOP          := build/xlu_top
 TOP_SDC      ?= constraints/xlu_top_func.sdc
-TILE_LEF     ?= $(TILE)/views/xlu_tile.lef
-TILE_LIB     ?= $(TILE)/views/xlu_tile_ss.lib
+# TILE_VIEWS=$(TILE)/views_cts starts the top on the tile's early views.
+TILE_VIEWS   ?= $(TILE)/views
+TILE_LEF     ?= $(TILE_VIEWS)/xlu_tile.lef
+TILE_LIB     ?= $(TILE_VIEWS)/xlu_tile_ss.lib
 
 TOP_LIBRARY  := $(LIB_LIBRARY) flow/lib/stage.tcl flow/xlu_top/setup.tcl flow/xlu_top/clock.tcl
 TOP_RUN       = DESIGN=xlu_top SDC_FILE=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
@@ -91,8 +93,8 @@ top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
-TILE_VIEW_LIBS := $(foreach c,ss ff,$(TILE)/views/xlu_tile_$(c).lib)
-TOP_CORNERS_RUN = MACRO_VIEWS=$(TILE)/views/xlu_tile_%c.lib $(TOP_RUN)
+TILE_VIEW_LIBS := $(foreach c,ss ff,$(TILE_VIEWS)/xlu_tile_$(c).lib)
+TOP_CORNERS_RUN = MACRO_VIEWS=$(TILE_VIEWS)/xlu_tile_%c.lib $(TOP_RUN)
 
 $(TOP)/stamps/cts.sha: $(TOP)/3_place.odb FORCE
 	$(call stamp,$@,$< $(TILE_VIEW_LIBS) $(TOP_LIBRARY) flow/xlu_top/cts.tcl $(TOP_SDC))
