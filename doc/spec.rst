@@ -1068,10 +1068,10 @@ sized for 9% growth over the synthesized area, so that placement stays near
 13 RTL freeze
 =============
 
-The RTL was frozen at commit ``d8e6eff``, the RTL of the tile run T10 and
-the top run P6. From then on an RTL change needs a reason from a report, a
-review finding or a failing test, and each change is listed in Table 13.1
-with that reason.
+The RTL was frozen at commit ``d8e6eff``, the RTL of the tile runs T10
+and T11 and the top runs P6 and P7. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and each change
+is listed in Table 13.1 with that reason.
 
 .. table:: Table 13.1 RTL changes after the freeze
 

@@ -37,6 +37,10 @@ and taps.
    T8      xlu_tile  bda5a46    routed     -149.8    -77,136    -73.2       0          0         41,415   4,984 / 94.0 um square
    T9      xlu_tile  ddd8c92    routed     -109.5    -49,987    -68.0       0          0         40,298   4,878 / 94.0 um square
    P4      xlu_top   ddd8c92    placed     +0.4      0.0        +0.1        not run    not run   27,260   T9 tile views
+   T10     xlu_tile  d8e6eff    routed     -91.2     -7,900     -46.0       2 gcells   0         43,422   96.12 um square
+   P6      xlu_top   d8e6eff    tree       -78.0     -16,400    +8.5        198,068    not run   27,341   T10 views, no wire cap
+   T11     xlu_tile  d8e6eff    ECO        -36.0     -762       -12.1       1 gcell    0         43,298   5,148 / 96.12 um square
+   P7      xlu_top   d8e6eff    grt        -408.1    -82,570    -165.3      11,073     see 3.15  36,777   T11 early views
    ======  ========  =========  =========  ========  =========  ==========  =========  ========  =======  ============================================
 
 Runs T1 to T4 came from RTL that changed between them, and their cell
@@ -340,9 +344,118 @@ stacks out of M3 to M7 and help a little (5%). P5e, with repair buffers
 and both supply changes, has 47% less overflow than P4 and is the setting
 of the flow.
 
-3.13 Not run
-------------
+3.13 T10 and P6, the gated register file and the port buffers
+---------------------------------------------------------------
 
-The top has no detailed route, GDS or sign-off run, and the flat timing has
-not been run on routed top parasitics. No figure of the top is sign-off
-timing.
+T10 took the RTL of commit ``d8e6eff`` (the register file's entry loads
+gated on the W0 select) with a BUFx4 at every tile port to detailed
+routing: 34,606 cells synthesized, -7.3 ps placed at 54.2%, -20.3 ps
+(TNS -1.0 ns) and -34.6 ps of hold after the tree, no detailed-routing
+violations after 2,546 s (14 GB, 8 threads), and -91.2 ps (TNS -7.9 ns) and
+-46.0 ps of hold after extraction. The worst setup path ran from the
+down-sweep stride 1 bank into the result bank behind a BUFx24 with a
+fanout of 57. Two findings of T10 changed the flow:
+
+* The capture register's hold window could not be met inside a 770 ps
+  input budget: ``ctl_select[15]`` into ``captured[27]`` had +24.8 ps of
+  setup at SS and -38 ps of hold at FF. The top's own nets from the strip
+  and the die edges are now budgeted at 0.7 ps/um (specification section
+  10.6), which gives the tile 615 to 655 ps on those inputs and outputs
+  and 500 ps on control, reset and valid.
+* Two pin units of the south edge spilled from M5 to M3, because the pin
+  spread handed out all spare tracks as gaps before the tracks skipped at
+  the supply straps were known. The spread now tries again with fewer
+  spare tracks, and every pin of T11 lies on M4 or M5.
+
+P6 placed the top on the views of T10. The tile's port buffers took away
+the repair buffers that the top's placement used to put on long exchange
+nets, so the top placed only 23,481 cells and its global route overflowed
+198,068 times (89,710 on M4, 92,474 on M6), the plain-wire case of P5.
+With ``repair_design -max_wire_length 120`` the exchange nets are split
+again (33,422 cells placed at +1.2 ps). The machine was shut down during
+that run, and its databases were lost with the build folder.
+
+3.14 T11, the tile to GDS
+-------------------------
+
+T11 is the same RTL and flow as T10 with the two changes above, built
+from an empty build folder on 15 cores. The figures by stage follow
+(the flow's own reports; global placement is before repair, with the scan
+enable still unbuffered).
+
+::
+
+   stage        wns_ps     tns_ps   hold_ps   cells  area_um2  util_%  slvt_%  time_s
+   3_1_gpl    -15425.9          -      +6.1   38578    4596.8    52.5     1.9     139
+   3_place        +0.0        0.0      +6.2   38937    4696.9    53.6     2.4      39
+   4_cts          -0.7       -1.1      -8.3   43282    5142.2    58.6     6.7     202
+   5_1_grt       -45.3    -6596.9      -9.5   43284    5142.5    58.7     6.7     401
+   6_final       -53.4    -3352.6     -11.7   43284    5142.5    58.7     6.7      46
+   7_eco         -36.0     -762.0     -12.1   43298    5147.6    58.7     7.8    2597
+
+Global routing had one congested gcell and no overflow (M2 55%, M3 53%),
+and detailed routing ended with no violations after 2,332 s on 8 threads
+(13.8 GB). After extraction the worst groups were the down-sweep stride 2
+bank into the stride 1 bank (-53.4 ps), ``net10_in`` and the stride 1 bank
+into the result bank, and ``ctl_valid`` into the merge bank and the
+register file's entry loads. The ECO stage (``flow/lib/eco.tcl``) repaired
+on the extracted parasitics: 623 cells resized (529 of them by Vt), 2
+cloned, 2 buffers for slew and 10 for hold, and then routed the tile
+again from a new global route, with no violations, in 2,597 s in all.
+What is left is ``ctl_valid`` into the register file's entry loads
+(-36.0 ps) and a few endpoints within 8 ps. The tile tree spans 222 to
+296 ps at SS (74 ps of skew).
+
+The tile's early views were written from the tree stage on placement
+parasitics (``make tile-early-views``), one corner in a session, so that the
+top could start while the tile was routed. The early abstract and the
+routed tile's abstract are the same file byte for byte, so the top's
+floorplan and routing hold for the routed tile.
+
+The sign-off run of T11 (``runs/signoff_xlu_tile.txt``) passes 24 checks,
+DRC and LVS among them, and leaves two open:
+
+* slack: setup -35.8 ps at SS in function mode (106 of 8,466 endpoints,
+  TNS -0.73 ns), ``ctl_valid`` into the register file; TT +39.8 ps, FF
+  +66.7 ps; shift +928 ps at SS. Output setup -7.7 ps on two
+  ``tree_up32_out`` bits. Hold -8.6 ps at SS, -12.7 ps at TT and -12.2 ps
+  at FF, from ``scan_in[1]`` into a scan input of the network's level 5
+  bank, in both modes, where the ECO's hold repair stopped short of its
+  margin.
+* electrical: twelve clock-gate SE pins of the network's level 5 and 7
+  banks at up to 331 ps of slew against 320 ps, and the four
+  ``scan_out`` ports, which the chain stitch joins to the last flop with
+  no port buffer.
+
+Clock latency 255 ps and skew 37 ps at SS (sign-off's figures), IR drop
+0.49% (3.4 mV), power 11.1 mW at TT, utilization 58.7% routed, die
+9,239 um2 and cell area 5,148 um2.
+
+3.15 P7, the top to GDS
+-----------------------
+
+P7 is the top of commit ``d8e6eff`` floorplanned, placed and given its
+tree on the early views of T11 (``TILE_VIEWS=build/xlu_tile/views_cts``),
+with the wire-length cap of P6, and finished on the routed views of T11.
+Figures by stage:
+
+::
+
+   stage        wns_ps     tns_ps   hold_ps   cells  util_%  slvt_%  time_s
+   3_1_gpl     -4674.9          -      -1.0   23676    73.8     1.0     131
+   3_place       -19.1      -53.3      -1.0   33285    75.2     5.9     588
+   4_1_tree     -148.1   -55831.3    -100.9   33961    75.3     5.8       -
+   4_cts        -100.7   -37082.3      +5.8   36684    75.5     9.2     506
+   5_1_grt      -408.1   -82569.7    -165.3   36777    75.5     9.2    1316
+
+The global route overflowed 11,073 times, against 27,466 in P5e and 51,625
+in P4: M6 6,850, M2 1,707, M4 1,133, M7 652, M5 434, M3 297, at most
+four tracks over in any gcell. ``xlu_top_congestion.png`` shows where: the
+middle channel where it meets the north and south die edges, the west
+end of the row 1/2 boundary next to the strip, the dots of the supply
+stacks over the tiles, and single M6 rows over some tiles. The worst
+setup paths after the tree and at global routing run from the decode
+register into the tiles' control inputs, worst into tiles 3, 15, 7 and 11
+of the east column, furthest from the strip, and from ``opnd_tag`` into the decode register. The
+global-routing estimate put the top's own clock pins at up to 817 ps at SS.
+
