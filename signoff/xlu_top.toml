@@ -59,3 +59,55 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the flow's own odb scripts after synthesis"
+
+# ----------------------------------------------------------------------------
+# Scan ports in function
+# ----------------------------------------------------------------------------
+
+# In function the scan pins carry nothing. The core chains keep the shift
+# budget of 4.0 ns in the 10 ns cycle, carried over to the core clock
+# (4.0 - (10 - 0.889) ns), and the APB chain has its whole cycle inside.
+[[timing.port]]
+name      = ["scan_in[16]", "scan_out[16]"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, -5.111]
+output_ns = [0.0, -5.111]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[9]", "apb_prdata[11]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits that no register of the map drives: ID has these bits at 0 and CTRL, STATUS, SYNC and PARAM are narrower (Tamarack-XLU interface specification, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data above the widest writable field, STATUS [7:0] (Tamarack-XLU interface specification, section 6.1)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asynchronous resets, each brought into both domains by a synchronizer that asserts at once and releases on the clock (Tamarack-XLU specification, section 8.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_apb.request", "u_config_core.acknowledge", "u_status.status"]
+reason = "request and acknowledge of the configuration transfer, and the status levels read by APB, each through a two-stage synchronizer (Tamarack-XLU interface specification, sections 5.5 and 6.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_apb.payload_enable", "u_config_apb.payload_clear"]
+reason = "the transfer's payload, held in the APB domain while the request is open and taken in the core domain only on the synchronized request (Tamarack-XLU interface specification, section 6.2)"

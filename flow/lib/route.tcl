@@ -80,8 +80,9 @@ if {$step eq "detail"} {
 # Final database and parasitics
 # ----------------------------------------------------------------------------
 
+# A level with a repair stage after detailed routing names it in its setup.
 if {$step eq "final"} {
-  load_stage_corners 5_2_route
+  load_stage_corners [expr {[info exists final_source] ? $final_source : "5_2_route"}]
   read_constraints
   check_placement -verbose
   check_supply

@@ -139,8 +139,14 @@ set route_iterations       5
 
 # A detailed pass over the top took about 30 minutes on 8 threads in run
 # P4, and the violations fell slowly after the second, so the router stops
-# after its fourth pass and the rest is left to the report.
+# after its fourth pass.
 set route_end_iteration    4
+
+# The detailed route stops after its passes and a repair stage routes the
+# nets left in violation again (flow/lib/route_repair.tcl), which the final
+# stage then reads.
+set repair_iterations      8
+set final_source           5_3_repair
 set clear_clock_rules      1
 
 # Each gap takes fill of its neighbours' threshold voltage implant.

@@ -85,11 +85,12 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place.sha
 # Top clock tree and routing
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-repair top-final top-gds
 
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-repair: $(TOP)/5_3_repair.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -114,7 +115,14 @@ $(TOP)/stamps/route.sha: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route.sha
 	$(call run,5_2_route,ROUTE_STEP=detail FLOW_THREADS=8 $(TOP_RUN) flow/lib/route.tcl)
 
-$(TOP)/stamps/final.sha: $(TOP)/5_2_route.odb FORCE
+# The nets left in violation are routed again with the rest kept.
+$(TOP)/stamps/repair.sha: $(TOP)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_LIBRARY) flow/lib/route_repair.tcl)
+
+$(TOP)/5_3_repair.odb: $(TOP)/stamps/repair.sha
+	$(call run,5_3_repair,FLOW_THREADS=8 $(TOP_RUN) flow/lib/route_repair.tcl)
+
+$(TOP)/stamps/final.sha: $(TOP)/5_3_repair.odb FORCE
 	$(call stamp,$@,$< $(TILE_VIEW_LIBS) $(TOP_LIBRARY) flow/lib/route.tcl $(TOP_SDC))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final.sha
