@@ -310,23 +310,26 @@ names are those of the run records.
      - Run
      - Result
    * - DR-5
-     - top first global route (P4)
-     - Fails. M7 over the array carries 54% of its capacity with 3,981
-       overflows, but M6 overflows 29,193 times of 49,219 in all, over every
-       tile row and most in the middle channel and along the row
-       boundaries. The budget per row does not hold on M6 with the top's
-       supply vias, and the top is not routed yet.
+     - top global route (P4, P7)
+     - Holds on M7, fails on M6. In P7 M7 over the array carries 49.4% of
+       its capacity with 652 overflows, but M6 overflows 6,850 times of
+       11,073 in all, at the mouths of the middle channel and along the row
+       boundaries, and P4 had 29,193 of 49,219 there. The M7 budget per
+       row holds; the M6 demand of the channel crossings (DR-25) does not.
    * - DR-6
-     - tile pins and detailed route (T9)
+     - tile pins and detailed route (T9, T11)
      - Met. The pin script places 704 pins and the clock on frame east, 741
-       on west, 576 on south and 676 on north, within 1,162 of 1,901 tracks
-       on any edge, and the tile routes on M2 to M5 with no violation.
+       on west, 576 on south and 676 on north, within 1,162 of 1,876 to
+       1,957 free tracks on any edge, all on M4 and M5 since T11, and the
+       tile routes on M2 to M5 with no violation.
    * - DR-8
-     - tile routed timing (T9)
-     - Cycle 14 closes within 8 ps: the paths from the last down-sweep
-       stage into the result register end at -7.7 ps (50 endpoints) in the
-       flow's extracted timing, against -112 ps for the tile's worst path.
-       The synthesis count of 33,493 cells includes the 17 combiners.
+     - tile routed timing (T9, T11)
+     - Cycle 14 closes: after the ECO of T11 the paths from the down-sweep
+       stride 1 bank into the result bank end at +0.8 ps (82 endpoints) and
+       those from the stride 2 bank into the stride 1 bank at -1.6 ps in the
+       flow's extracted timing, against -36.0 ps for the tile's worst path
+       (T9: -7.7 ps). The synthesis count of 34,605 cells includes the 17
+       combiners.
    * - DR-9
      - top first global route (P4)
      - Open. The channel between columns 1 and 2 is among the most

@@ -64,20 +64,16 @@ reason = "scan flops are swapped and stitched by the flow's own odb scripts afte
 # Scan ports in function
 # ----------------------------------------------------------------------------
 
-# In function the scan pins carry nothing. The core chains keep the shift
-# budget of 4.0 ns in the 10 ns cycle, carried over to the core clock
-# (4.0 - (10 - 0.889) ns), and the APB chain has its whole cycle inside.
+# In function the scan pins carry nothing. The APB chain has its whole
+# cycle inside. The core chains' function budgets in the SDC (the shift
+# budget carried over to the core clock, a maximum of -5.111 ns below a
+# minimum of 0) are no [min, max] pair, so they stand in signoff/pending
+# until the SDC gives them one.
 [[timing.port]]
 name      = ["scan_in[16]", "scan_out[16]"]
 modes     = ["func"]
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name      = ["scan_in", "scan_out"]
-modes     = ["func"]
-input_ns  = [0.0, -5.111]
-output_ns = [0.0, -5.111]
 
 # ----------------------------------------------------------------------------
 # Structure
