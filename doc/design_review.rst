@@ -331,20 +331,25 @@ names are those of the run records.
        (T9: -7.7 ps). The synthesis count of 34,605 cells includes the 17
        combiners.
    * - DR-9
-     - top first global route (P4)
-     - Open. The channel between columns 1 and 2 is among the most
-       congested places of the top, and no detailed route of the channels
-       exists yet.
+     - top global and detailed route (P4, P7)
+     - Partly met. In P7 the exchange pairs cross every channel, and after
+       the repair stage 24 router markers are left: 21 in the strip at the
+       row 1/2 boundary and 3 in the middle channel where it meets the
+       north and south die edges, the places where the global route
+       overflowed most (DR-25). No marker lies in a channel between tiles
+       away from the die edges.
    * - DR-10
-     - tile tree (T9) and top tree (P4)
-     - The tile's tree spans 211 to 292 ps at SS, 72 ps over its 220 ps
-       budget at the worst flop with 45 ps of the port driver included, and
-       the top's H-tree reaches the sixteen tile pins at 308 ps within
-       0.6 ps. The top's estimate puts every flop at 511 to 577 ps at SS,
-       within 590 ps. The flat report on routed parasitics is open.
+     - tile tree (T9, T11), top tree (P4, P7), flat timing (T11 with P7)
+     - Fails. The tile's tree spans 222 to 296 ps at SS in T11 (sign-off
+       latency 255 ps, skew 37 ps), over its 220 ps budget. The top's tree
+       reaches the tile pins at 372 ps after extraction, over its 270 ps
+       budget, and flat insertion over all 68,553 registers is 598 to
+       749 ps at SS with 151 ps of skew, against 590 ps and 100 ps.
    * - DR-11
-     - tile routed database (T9)
+     - tile routed database (T9, T11) and flat timing (T11 with P7)
      - Met in structure. The 32 bits of ``tree_down4_in`` (the row-end hop
        from tile 3 into tile 4) and of ``tree_down8_in`` reach only their
        wire stage registers, so no path from another tile ends in cycles 12
-       to 14.
+       to 14. The frozen RTL of T11 keeps that structure, and the worst
+       path between tiles in the flat run, -103 ps, runs from tile 1 into
+       tile 3 (stride 8), not from tile 3 into tile 4.

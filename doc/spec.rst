@@ -22,8 +22,9 @@ four lanes and is hardened once and placed sixteen times in a 4 by 4 array.
 The top ``xlu_top`` holds the operation queue and decoder, the reduction
 return, the APB configuration registers and the resets, and it owns every wire
 between tiles. The unit was planned at about 549,000 cells on an outline of
-about 452 by 434 um (section 10). The first routed tile and the placed top
-give about 677,000 cells on an outline of 453.8 by 438.2 um (section 12).
+about 452 by 434 um (section 10). The routed tile of run T11 and the routed
+top of run P7 give about 730,000 cells (sixteen tiles of 43,298 and the
+top's 36,761) on an outline of 462.4 by 446.9 um (section 12).
 
 Ports, operation codes, registers, errors and resets at the boundary are
 defined in the Tamarack-XLU interface specification. This document gives the
@@ -1041,7 +1042,7 @@ in Table 12.2, with the step per entry from the row above.
 The estimates for ``ENTRIES`` at 4 are given in Table 12.3 beside the measured
 values. The plan's estimates stand in the first three rows and those of
 section 10 in the others. The measured figures come from the routed tile of
-run T9 and the placed top of run P4 (the run records give both).
+run T11 and the routed top of run P7 (the run records give both).
 
 .. table:: Table 12.3 Estimated and measured sizes at ENTRIES 4
 
@@ -1049,19 +1050,19 @@ run T9 and the placed top of run P4 (the run records give both).
    Quantity                                  Estimate        Measured
    ========================================  ==============  ==================
    register-file entry, cells per tile       600             684 to 953
-   ``xlu_tile``, cells after synthesis       24,000          33,493
+   ``xlu_tile``, cells after synthesis       24,000          34,605
    ``xlu_tile``, cell area after synthesis   3,300 um2       4,100 um2 (scan)
-   ``xlu_tile``, placed cell area            4,310 um2       4,397 um2
-   ``xlu_tile``, placed cells                about 35,300    35,397
-   ``xlu_tile``, routed cells                                40,298
-   ``xlu_tile``, die side                    93.4 um         93.42 um
+   ``xlu_tile``, placed cell area            4,310 um2       4,697 um2
+   ``xlu_tile``, placed cells                about 35,300    38,937
+   ``xlu_tile``, routed cells                                43,298
+   ``xlu_tile``, die side                    93.4 um         96.12 um
    ``xlu_top``, own cells                    11,000          11,028
-   unit, cells                               549,240         about 677,000
+   unit, cells                               549,240         about 730,000
    ========================================  ==============  ==================
 
 The tile's synthesized area counts the scan flops. The routed count adds the
-clock tree and about 2,800 hold buffers, and the unit's count takes sixteen
-routed tiles and the top's 32,186 cells after its tree. The tile core is now
+clock tree and hold buffers, and the unit's count takes sixteen routed
+tiles and the top's 36,761 routed cells. The tile core is now
 sized for 9% growth over the synthesized area, so that placement stays near
 52% with a buffer at every port, and the next tile comes out near 95 um.
 

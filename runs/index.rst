@@ -40,7 +40,7 @@ and taps.
    T10     xlu_tile  d8e6eff    routed     -91.2     -7,900     -46.0       2 gcells   0         43,422   96.12 um square
    P6      xlu_top   d8e6eff    tree       -78.0     -16,400    +8.5        198,068    not run   27,341   T10 views, no wire cap
    T11     xlu_tile  d8e6eff    ECO        -36.0     -762       -12.1       1 gcell    0         43,298   5,148 / 96.12 um square
-   P7      xlu_top   d8e6eff    grt        -408.1    -82,570    -165.3      11,073     see 3.15  36,777   T11 early views
+   P7      xlu_top   d8e6eff    routed     -293.1    -61,572    -111.9      11,073     24        36,777   462.4 x 446.9 um
    ======  ========  =========  =========  ========  =========  ==========  =========  ========  =======  ============================================
 
 Runs T1 to T4 came from RTL that changed between them, and their cell
@@ -458,4 +458,86 @@ setup paths after the tree and at global routing run from the decode
 register into the tiles' control inputs, worst into tiles 3, 15, 7 and 11
 of the east column, furthest from the strip, and from ``opnd_tag`` into the decode register. The
 global-routing estimate put the top's own clock pins at up to 817 ps at SS.
+
+The detailed route ran on 10 threads with its passes capped at four and
+took 4,379 s (23.3 GB): 27,690 violations after the first pass, then 5,739,
+4,389, 378 and 180. Of the 180, 132 lay in the strip at the row 1/2
+boundary (x 25 to 45 um, y 215 to 227 um) and most of the rest at the
+middle channel's mouths on the north and south die edges. The route repair
+stage (``flow/lib/route_repair.tcl``, ``make top-repair``) took the 98 nets
+named in the report, removed their wires, gave them new guides by an
+incremental global route and routed again with the rest in place: 1,640
+violations after its first pass, then 440, 330, 269, 163, 73, 55, 35 and
+24, in 4,431 s (25.4 GB). The final stage read the routed tile views of
+T11, whose abstract is the early one.
+
+::
+
+   stage        wns_ps     tns_ps   hold_ps   cells  util_%  slvt_%  time_s
+   6_final      -293.1   -61571.9    -111.9   36777    75.5     9.2     115
+
+The sign-off run (``runs/signoff_xlu_top.txt``) passes 18 checks (bench,
+coverage, mutants, gatesim, structure, crossings, placement, macros, grid,
+power, parasitics, corners, constrained, exceptions and the rest) and
+fails these:
+
+* slack: setup -293 ps at SS (897 endpoints, TNS -51.6 ns) from the decode
+  register into the control inputs of tiles 3, 15, 7 and 11, about 400 um
+  from the strip; output setup -225 ps from tile 0 to ``res_data``; hold
+  -96 ps (SS) to -112 ps (FF) on the scan path of the reduction return's
+  ``red_data`` flops, whose clock arrives 700 ps late at SS with 452 ps of
+  slew at TT; pulse width on twelve of those clock pins.
+* clocks: the same ``red_data`` clock (slew, port skew 114 to 133 ps
+  against 44 ps). The tiles' clock pins sit at 372 ps at SS after
+  extraction, against 295 ps after the tree.
+* ir: 15.5% on VDD and 15.6% on VSS against 2.25%. Average drop is 2.6 mV,
+  so the grid fails locally: the worst node of each of the eight mirrored
+  tiles reads the same 109 mV, and so do cells in the horizontal channels. The
+  routed picture (``xlu_top_routed.png``) shows the M9 straps over the
+  middle of each tile column, not in the vertical channels as the grid
+  script's comment says; the cause is not traced further yet.
+* routing, drc, lvs: the 24 router markers and 5 shorts above, and 70 deck
+  markers of M6.W.2 (M6 wider than 0.64 um) over the tiles.
+* electrical: 267 pins over the slew limit, worst the 14 port buffers of
+  the constant ``apb_prdata`` bits behind one TIELO cell; three
+  ``scan_out`` ports without a port buffer.
+* equiv and rtl: 64 tile ``scan_in`` pins rewired by the stitch, which
+  ``[[inserted]]`` cannot name (a ``tool:`` row).
+* sdc: the run carried a ``[[timing.port]]`` entry of [0.0, -5.111] ns for
+  the core scan ports in function, copied from the SDC, which the command
+  rejects; the entry is taken out and the SDC's budget stands open.
+
+A first sign-off run on the database before the repair stage, without the
+top's crossing and structure entries, gave the same slack and IR figures
+and 182 router markers, 22 shorts and 84 deck markers.
+
+3.16 Flat timing and project checks on the routed levels
+--------------------------------------------------------
+
+``scripts/flat_timing.py`` ran on the sign-off netlists and SPEF of T11 and
+P7 (``runs/flat_timing.txt``): function setup -351.2 ps at SS (TNS
+-143.8 ns), worst from the decode register into tile 3's capture register,
+and -32.3 ps at FF; hold -96.1 ps at SS and -111.9 ps at FF in both modes
+on the ``red_data`` scan path; shift setup passes. Insertion over all
+68,553 ``clk`` registers is 598 to 749 ps at SS (skew 151 ps) and 346 to
+500 ps at FF (skew 155 ps), so both the 590 ps and the 100 ps limits fail.
+The worst path between tiles is -103 ps (tile 1 to tile 3, stride 8).
+
+The scan shift simulation passes all four tile chains and all seventeen
+top chains on the final netlists, and the four-state reset simulation
+passes; each fails on a bad input (a chain with one scan input tied low,
+a bench that skips the reset). ``check_floorplan.py`` fails on the tile's
+placed utilization of 53.6% and passes channels (11.88 um), squareness and
+the SLVT share (``runs/checks_final.txt``).
+
+3.17 ``make signoff`` from a clean checkout
+-------------------------------------------
+
+``make signoff`` was started once on a clean clone of commit ``7d44455``,
+at the lowest priority beside the runs above. It synthesized and placed the
+tile (22 s, 104 s and 42 s), built its tree (161 s) and routed it globally
+(316 s), and was killed by the kernel's out-of-memory handler 33 minutes
+into the tile's detailed route, while the top's sign-off and route repair
+took most of the memory. The clean-checkout time of each level is still
+to be measured.
 

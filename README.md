@@ -12,86 +12,99 @@ operation queue, decode, reduction return and the APB configuration port.
 
 ![Routed lane tile: standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
 
+![Routed top (run P7): tiles as outlines, the top's M5 wires in red, strip cells in blue, M9 straps in purple](runs/xlu_top_routed.png)
+
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), and the run records are in `runs/`
-(`index.rst`, with the sign-off excerpt `signoff_xlu_tile.txt`).
+(`index.rst`, with the sign-off excerpts `signoff_xlu_tile.txt` and
+`signoff_xlu_top.txt`, the flat timing `flat_timing.txt` and the project
+checks `checks_final.txt`).
 
 ## Status
 
-The lane tile is routed and has had its first full sign-off run. It passes
-24 checks, DRC, LVS and IR drop among them, and fails `slack` and
-`electrical`, so nothing is signed off yet. The top is placed and has its
-clock tree; its global route ended with 51,625 overflows, so it has no
-routed database, GDS or sign-off run yet. RTL freeze has not been
-declared.
+Both levels are routed to GDS and have had a full sign-off run, and nothing
+is signed off yet. The lane tile (run T11) passes 24 checks, DRC, LVS and IR
+drop among them, and has `slack` and `electrical` open. The top (run P7)
+passes 18 checks and fails `slack`, `clocks`, `ir`, `routing`, `drc`, `lvs`,
+`electrical`, `sdc`, `equiv` and `rtl`; `levels` is open since the tile is.
+Every open item stands in `signoff/pending` with its figure. The RTL is
+frozen at commit `d8e6eff` (specification section 13).
 
-The targets against the measured figures are given in the table below. Tile
-figures come from run T9 (RTL of commit `ddd8c92`, the flow of commit
-`baf10c6` without its tile port buffers) and its sign-off run; top figures
-come from run P4 and its clock tree stage on the T9 tile views. Top timing
-is the flow's own estimate, not sign-off.
+The targets against the measured figures are given below. Tile figures come
+from run T11 (RTL `d8e6eff`, flow of commit `52bd572` with the pin fix of
+`7d44455`) and its sign-off run (`runs/signoff_xlu_tile.txt`); top figures
+from run P7 (same RTL, flow of commit `8b173cf`) and its sign-off run
+(`runs/signoff_xlu_top.txt`); flat figures from `scripts/flat_timing.py` on
+both (`runs/flat_timing.txt`).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, tile | 889 ps at SS, 5% OCV | setup -112 ps (820 endpoints), TT -14 ps, FF +27 ps | T9 sign-off | open, in `signoff/pending` |
-| Hold, tile | no violation | -66 ps at SS, -45 ps at FF (inputs into the capture register) | T9 sign-off | open, in `signoff/pending` |
-| Shift mode, tile | 100 MHz | setup +894 ps at SS, hold as in function | T9 sign-off | hold open |
-| Core clock, top | 889 ps at SS | WNS -56 ps, TNS -9.6 ns after the tree (estimate) | P4 tree stage | open |
-| Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | T9 sign-off bench | met |
-| Permute latency | at most 8 | 8 | T9 sign-off bench | met |
-| Scan latency | at most 17 | 16 | T9 sign-off bench | met |
-| Reduction latency | at most 17 | 11 | T9 sign-off bench | met |
-| Tile cells | about 24,000 (estimate) | 33,493 synthesized at ENTRIES 4, 40,298 routed | T9 | about 40% over the estimate, see spec section 10 |
-| Top own cells | about 11,000 (estimate) | 11,028 synthesized (1,905 flops), 32,186 after the tree and hold repair | P4 | |
-| SLVT share | at most 32% | tile 6.9%, top 4.8% of cells | T9, P4 | met |
-| Tile utilization | 52%, square | 53.2% placed, 59.0% routed, 93.42 um square | T9 | open: placement is over 52 +- 1% |
-| Channels | at most 12 um | 11.88 um | P4 | met |
-| Outline | near square | 453.8 by 438.2 um | P4 | |
-| Clock insertion | at most 590 ps, skew 100 ps | flat 522 to 617 ps at SS, skew 94 ps; 310 to 385 ps at FF, skew 74 ps (top parasitics estimated) | T9 with P4, `runs/flat_timing_estimate.txt` | open: 27 ps over at SS |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.47% (3.3 mV) | T9 sign-off | top open |
-| Power | | tile 10.7 mW at TT on the workload | T9 sign-off | |
-| DRC, LVS | clean | tile clean | T9 sign-off | top open |
-| Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,284 or 4,285 and one of 52; the shift simulation passes every chain | T9, P4 | top not routed |
-| Coverage | 90% of lines and branches | 100% at both levels | CI | met |
-| Mutants | all caught | tile 30 of 30 and 20 of 20, top 27 of 30 (3 equivalent) and 20 of 20 | CI | met |
+| Core clock, tile | 889 ps at SS, 5% OCV | setup -35.8 ps at SS (106 endpoints, TNS -0.73 ns), TT +39.8 ps, FF +66.7 ps | T11 sign-off | open |
+| Hold, tile | no violation | -8.6 ps SS, -12.7 ps TT, -12.2 ps FF (`scan_in[1]` into one scan input) | T11 sign-off | open |
+| Shift, tile | 100 MHz | setup +928 ps at SS, hold as in function | T11 sign-off | hold open |
+| Core clock, top | 889 ps at SS | setup -293 ps at SS (TNS -51.6 ns), decode register to the east column's control inputs; output setup -225 ps | P7 sign-off | open |
+| Hold, top | no violation | -96 ps SS, -105 ps TT, -112 ps FF (reduction return, late clock) | P7 sign-off | open |
+| Flat timing | no violation | func SS setup -351.2 ps (TNS -143.8 ns), hold -96.1 ps; func FF setup -32.3 ps, hold -111.9 ps; shift setup passes, hold as in function | T11 with P7 | open |
+| Clock insertion | at most 590 ps, skew 100 ps | 598 to 749 ps at SS, skew 151 ps; 346 to 500 ps at FF, skew 155 ps, over all 68,553 `clk` registers | T11 with P7 | open |
+| Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | T11 and P7 sign-off bench | met |
+| Permute latency | at most 8 | 8 | sign-off bench | met |
+| Scan latency | at most 17 | 16 | sign-off bench | met |
+| Reduction latency | at most 17 | 11 | sign-off bench | met |
+| Tile cells | about 24,000 (estimate) | 34,605 synthesized at ENTRIES 4, 43,298 routed | T11 | about 44% over the estimate, spec section 12 |
+| Top own cells | about 11,000 (estimate) | 11,028 synthesized, 36,761 routed | P7 | |
+| SLVT share | at most 32% | tile 7.8%, top 9.2% of cells (flow reports after routing) | T11, P7 | met |
+| Tile utilization | 52%, square | 52.5% after global placement, 53.6% placed, 58.7% routed; 96.12 um square | T11 | open: placed 53.6% is outside 52 +- 1% |
+| Tile area | | die 9,239 um2, cell area 5,148 um2 | T11 sign-off | |
+| Channels | at most 12 um | 11.88 um | P7 | met |
+| Top outline | near square | 462.4 by 446.9 um (206,624 um2) | P7 | |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.49% (3.4 mV); top 15.6% (109 mV) | sign-off | top open |
+| Power at TT | | tile 11.1 mW; top 212 mW with its tiles | sign-off | |
+| DRC, LVS | clean | tile clean; top 24 router markers, 70 deck markers, 5 shorts | sign-off | top open |
+| Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,284 or 4,285 and one of 52; every chain shifts on the final netlists | `runs/checks_final.txt` | met |
+| Four-state reset | no unknown control output | passes on the final netlists | `runs/checks_final.txt` | met |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off, CI | met |
+| Mutants | all caught | the mutants check passes at both levels | sign-off, CI | met |
 
 `ENTRIES` (register-file entries per lane, 4 to 12) is 4. The flow's own
 synthesis of the tile gave 33,638 cells at 4 entries, 36,372 at 8 and 40,183
 at 12, so 4 comes nearest the 24,000-cell estimate. The tile still stands
-about 40% over it, mainly because of the scan slice (17 combiners over 14
+well over it, mainly because of the scan slice (17 combiners over 14
 register stages) and the delay-oriented mapping at SS.
 
 ## What is open
 
-- Top routing. The global route on the T9 views overflowed 51,625 times
-  (30,297 on M6), so the plan's M6 and M7 budget over the tiles (design
-  review DR-5 and DR-9) does not hold. `runs/xlu_top_congestion.png` shows
-  three causes: operands and results funnelling through the middle channel
-  to ports near the middle of the north and south edges, the row 1/2
-  boundary where the control bundle and the stride-8 and stride-16
-  exchanges cross, and the top's supply vias down to the tiles' M5, which
-  take M6 and M7 tracks. Halving the M8 straps over the tiles cut the
-  overflow by 4% only. A detailed route of the top went from about 42,000
-  violations after its first pass to 13,588 late in its second and was
-  stopped unfinished, so no routed top database, GDS or sign-off run
-  exists yet.
-- Tile timing. `ctl_valid` into the register file's entry gates misses by
-  112 ps: the gates' clock pins sit ahead of their buffer trees, so the
-  gating check gets about 80 ps less than a flop. Hold from the control
-  inputs into the capture register misses by 66 ps, where repair stopped
-  because the same paths miss setup. The result outputs miss their 735 ps
-  budget by 20 to 30 ps.
-- Tile electrical check: five clock-gate enables at 323 ps of slew against
-  320 ps. The flow now buffers every tile port, which T9 predates.
-- Flat timing, clock insertion and skew across the hierarchy have run only
-  with the top's placement-estimated parasitics: SS setup -196 ps inside
-  tile 13 behind an unbuffered 84 fF tile output, insertion up to 617 ps. The scan shift and the
-  four-state reset simulations pass on the routed tile and the top's netlist
-  after its tree, not on a routed top.
-- RTL freeze, `make signoff`, and the review records for DR-5, DR-8, DR-9
-  and DR-11.
-
-Every unmet item stands in `signoff/pending`.
+- Top timing. The decode register drives the control inputs of the tiles
+  of the east column, about 400 um from the strip, at -293 ps, and tile 0's
+  results reach `res_data` at -225 ps. Both need either a wire stage or a
+  new budget split; the RTL is frozen, so a change needs this report as its
+  reason.
+- Top clock tree. The tile pins sit at 372 ps at SS after routing (308 ps
+  before), over the 270 ps budget of design review DR-10, and the flat
+  insertion exceeds 590 ps. Twelve `red_data` flops of the reduction return
+  get a clock with 452 ps of slew, which also breaks their pulse width and
+  hold.
+- Top supply. Static drop is 15.6% against 2.25%, at one node of each
+  mirrored tile and at cells in the horizontal channels; the routed
+  picture shows the M9 straps over the tile columns' middles, not in the
+  vertical channels as planned. The grid needs rework.
+- Top routing. The detailed route left 180 violations after four passes and
+  the route repair stage 24, in the strip at the row 1/2 boundary and at
+  the middle channel's die-edge mouths (DR-25); DRC adds 70 M6 maximum-width
+  markers over the tiles, not yet traced.
+- Top `equiv` and `rtl`: the tiles' `scan_in` pins are rewired by the scan
+  stitch and the command takes only ports under `[[inserted]]` (a `tool:`
+  row); the scan shift simulation stands in.
+- Top `sdc`: the function SDC gives the core scan ports no valid
+  [min, max] budget.
+- Tile: `ctl_valid` into the register file (-35.8 ps), hold on one scan
+  input, twelve clock-gate SE pins at 331 ps of slew, `scan_out` ports
+  without a port buffer, placed utilization 53.6%.
+- `make signoff` from a clean checkout was started once (commit `7d44455`)
+  and did not finish: it ran the tile through global routing (synthesis
+  22 s, placement 146 s, tree 161 s, global route 316 s) and was killed by
+  the kernel's out-of-memory handler 33 minutes into the tile's detailed
+  route, while the top's sign-off ran beside it. No full clean-checkout
+  time exists.
 
 ## Tools
 
@@ -115,8 +128,11 @@ nine steps in 17 minutes 19 seconds on 15 cores (commit `cbf6039`).
 
 The tile builds with `make tile-synth`, `tile-floorplan`, `tile-gpl`,
 `tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
-`tile-gds` and `tile-views`, and the top with `top-synth`, `top-floorplan`,
-`top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` and `top-gds`.
+`tile-eco`, `tile-gds` and `tile-views` (and `tile-early-views` after the
+tree), and the top with `top-synth`, `top-floorplan`, `top-place`,
+`top-cts`, `top-grt`, `top-route`, `top-repair`, `top-final` and `top-gds`.
+`TILE_VIEWS=build/xlu_tile/views_cts` starts the top on the tile's early
+views; P7 ran that way and took its final stage on the routed views.
 `make check-scan`, `check-reset` and `check-floorplan` run the project's
 own checks on the final netlists, and `scripts/flat_timing.py` the flat
 timing. Every stage reruns only when the content of its inputs changes.
