@@ -110,6 +110,69 @@ foreach mterm [$tile_master getMTerms] {
   }
 }
 
+# Pins inside the outline on a vertical layer (the operand and result pins
+# under the buses) are reached only by a via from the horizontal layer
+# above, since the tile's abstract obstructs the layers around them. The
+# via's lower enclosure must lie inside the pin, so each such pin needs a
+# track of the upper layer within its length less that enclosure. Run P12
+# placed the mirrored rows with a track 8 nm inside each result pin's end:
+# every via there reached 19 nm into the obstruction, 1,040 shorts that no
+# detailed-routing pass removed. Each distinct extent is kept as
+# {upper_layer low high}, in the tile's coordinates.
+set landings [dict create]
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+        continue
+      }
+      if {[$box yMin] <= 0 || [$box yMax] >= $tile_height} {
+        continue
+      }
+      set upper [$layer getUpperLayer]
+      if {$upper ne "NULL"} {
+        set upper [$upper getUpperLayer]
+      }
+      if {$upper eq "NULL" || [$upper getDirection] ne "HORIZONTAL"} {
+        error "tile pin [$mterm getName] on [$layer getName] has no horizontal layer above"
+      }
+      dict set landings [list [$upper getName] [$box yMin] [$box yMax]] [$layer getName]
+    }
+  }
+}
+
+# The lower enclosure, along the pin, of the default via from each pin
+# layer to the layer above.
+set landing_enclosure [dict create]
+foreach extent [dict keys $landings] {
+  set lower [dict get $landings $extent]
+  if {[dict exists $landing_enclosure $lower]} {
+    continue
+  }
+  foreach via [$tech getVias] {
+    set bottom [$via getBottomLayer]
+    if {$bottom eq "NULL" || [$bottom getName] ne $lower || ![$via isDefault]} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      set half [expr {([$box yMax] - [$box yMin]) / 2}]
+      if {[$box getTechLayer] eq $bottom && (![dict exists $landing_enclosure $lower]
+          || $half > [dict get $landing_enclosure $lower])} {
+        dict set landing_enclosure $lower $half
+      }
+    }
+  }
+  if {![dict exists $landing_enclosure $lower]} {
+    error "no default via from $lower upwards in the technology"
+  }
+}
+puts "tile pins reached from above: [llength [dict keys $landings]] extents,\
+  via enclosures [dict get $landing_enclosure]"
+
 # Tracks come from the platform's pitches and offsets, which depend only on
 # the die origin, so they can be made before the die exists.
 initialize_floorplan -site $site_name \
@@ -138,18 +201,36 @@ proc on_track {coordinate layer direction} {
   return 0
 }
 
-# From a target on the site grid, step one site (x) or one row (y) in the
-# given direction until every probe pin of that axis lies on a track, with
-# the tile mirrored about that axis or not.
+# Whether a track of the layer lies within low..high.
+proc track_within {layer low high} {
+  global block
+  set grid [$block findTrackGrid $layer]
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lassign [$grid getGridPatternY $index] origin count step
+    set track [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]
+    if {$track <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# From a target, step one site (x) or one y step in the given direction
+# until every probe pin of that axis lies on a track, and in y every pin
+# reached from above has a landing track, with the tile mirrored about that
+# axis or not. The y step is the manufacturing grid's multiple that the
+# search needs, not the row: the rows stop a halo short of each tile
+# anyway, and a row step (270 nm) meets M4's 48 nm and M6's 64 nm pitches
+# together only every 2.16 um.
 proc legal_origin {target axis mirrored direction} {
-  global probes tile_width tile_height site_width row_height
+  global probes tile_width tile_height site_width landings landing_enclosure tech y_step
   if {$axis eq "x"} {
     set size $tile_width
     set step $site_width
     set wanted VERTICAL
   } else {
     set size $tile_height
-    set step $row_height
+    set step $y_step
     set wanted HORIZONTAL
   }
   set origin [snap $target $step $direction]
@@ -164,6 +245,21 @@ proc legal_origin {target axis mirrored direction} {
       if {![on_track $pin $layer $layer_direction]} {
         set aligned 0
         break
+      }
+    }
+    if {$aligned && $axis eq "y"} {
+      dict for {extent lower} $landings {
+        lassign $extent upper low high
+        set enclosure [dict get $landing_enclosure $lower]
+        if {$mirrored} {
+          lassign [list [expr {$origin + $size - $high}] [expr {$origin + $size - $low}]] low high
+        } else {
+          lassign [list [expr {$origin + $low}] [expr {$origin + $high}]] low high
+        }
+        if {![track_within [$tech findLayer $upper] [expr {$low + $enclosure}] [expr {$high - $enclosure}]]} {
+          set aligned 0
+          break
+        }
       }
     }
     if {$aligned} {
@@ -188,7 +284,9 @@ for {set column 0} {$column < $array_columns} {incr column} {
   }
 }
 
-# y = t[3:2] from the north, odd rows mirrored about the x axis
+# y = t[3:2] from the north, odd rows mirrored about the x axis, in steps of
+# 8 nm, the grid on which the pitches of 48 and 64 nm meet at 16 nm offsets
+set y_step [dbu 0.008]
 set row_y {}
 for {set row 0} {$row < $array_rows} {incr row} {
   set mirrored [expr {$row % 2}]
