@@ -136,7 +136,7 @@ tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/7_eco.gds
 
 $(STAMPS)/cts.sha: $(TILE)/3_place.odb FORCE
-	$(call stamp,$@,$< $(ODB_LIBRARY) flow/xlu_tile/cts.tcl $(TILE_SDC))
+	$(call stamp,$@,$< $(ODB_LIBRARY) flow/lib/clock_balance.tcl flow/lib/gate_split.tcl flow/xlu_tile/cts.tcl $(TILE_SDC))
 
 $(TILE)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call run,4_cts,$(OPENROAD_RUN) flow/xlu_tile/cts.tcl)

@@ -76,6 +76,15 @@ set red_output           551
 set net3_input           671
 set net3_output          201
 
+# The same hop's minimum: the sending side reaches net3_out no sooner than
+# 107 ps after the mean clock arrival at FF (run T21, from a register
+# through the bypass and levels 1 and 2), so the receiving side may count
+# 60 ps of it as its minimum input delay, and the sending side is held to
+# that by its minimum output delay. With no minimum, hold repair at FF put
+# two buffers on the 191 ps capture side, which then missed setup at SS by
+# 10.2 ps (run T21).
+set net3_min             60
+
 # levels 4 and 9, two pitches: 100, 190, 80, 492 spare
 set net_far_input        536
 set net_far_output       516
@@ -164,14 +173,17 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
 source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 
-proc tile_input {side budget ports} {
+# A port's minimum is 0 unless a hop has a derived one: the earliest
+# arrival after the mean clock arrival on an input, and the earliest
+# departure that the sending side keeps on an output.
+proc tile_input {side budget ports {minimum 0}} {
   set_input_delay {*}$side -max $budget [get_ports $ports]
-  set_input_delay {*}$side -min 0       [get_ports $ports]
+  set_input_delay {*}$side -min $minimum [get_ports $ports]
 }
 
-proc tile_output {side budget ports} {
+proc tile_output {side budget ports {minimum 0}} {
   set_output_delay {*}$side -max $budget [get_ports $ports]
-  set_output_delay {*}$side -min 0       [get_ports $ports]
+  set_output_delay {*}$side -min [expr {-$minimum}] [get_ports $ports]
 }
 
 # operands, results, reduction
@@ -186,8 +198,8 @@ tile_input  $clk_arrival $valid_input      ctl_valid
 tile_input  $clk_arrival $reset_input      reset
 
 # network exchanges
-tile_input  $clk_arrival $net3_input       net3_in
-tile_output $clk_arrival $net3_output      net3_out
+tile_input  $clk_arrival $net3_input       net3_in  $net3_min
+tile_output $clk_arrival $net3_output      net3_out $net3_min
 tile_input  $clk_arrival $net_far_input    {net4_in net9_in}
 tile_output $clk_arrival $net_far_output   {net4_out net9_out}
 tile_input  $clk_arrival $net_near_input   {net5_in net8_in}

@@ -34,6 +34,10 @@ set scan_output          4400
 set port_input           4400
 set port_output          4400
 
+# The level 3 hop keeps function's derived minimum (60 ps, see the
+# function constraints), since its sending side is the same logic.
+set net3_min             60
+
 # tile_index: tied at the top, two core cycles
 set index_bound          1778
 
@@ -94,6 +98,10 @@ set_input_delay  {*}$clk_arrival -max $port_input  $functional_inputs
 set_input_delay  {*}$clk_arrival -min 0            $functional_inputs
 set_output_delay {*}$clk_arrival -max $port_output $functional_outputs
 set_output_delay {*}$clk_arrival -min 0            $functional_outputs
+
+# the level 3 hop's minimum
+set_input_delay  {*}$clk_arrival -min $net3_min     [get_ports net3_in*]
+set_output_delay {*}$clk_arrival -min -$net3_min    [get_ports net3_out*]
 
 # ----------------------------------------------------------------------------
 # Static tile position

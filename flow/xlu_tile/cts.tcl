@@ -26,101 +26,10 @@ set block [ord::get_db_block]
 # for all, 96 clock pins of T13 saw 100 ps of slew at TT, and buffers below
 # the gate (T14 to T17) put a stage more under every wide group, to which
 # the balance then delayed all others (240 ps of insertion at SS in T14).
-proc sink_box_centre {iterms} {
-  set x_min 1e12
-  set y_min 1e12
-  set x_max -1e12
-  set y_max -1e12
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-  }
-  return [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] \
-    [expr {$x_max - $x_min + $y_max - $y_min}]]
-}
-
-# Halves along the longer side of the sinks' spread, down to a given depth
-proc split_sinks {iterms depth} {
-  if {$depth == 0 || [llength $iterms] < 2} {
-    return [list $iterms]
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [list $iterm [$box xMin]]
-    lappend ys [list $iterm [$box yMin]]
-  }
-  set x_span [expr {[lindex [lsort -integer -index 1 $xs] end 1] - [lindex [lsort -integer -index 1 $xs] 0 1]}]
-  set y_span [expr {[lindex [lsort -integer -index 1 $ys] end 1] - [lindex [lsort -integer -index 1 $ys] 0 1]}]
-  set sorted [lsort -integer -index 1 [expr {$x_span >= $y_span ? $xs : $ys}]]
-  set half [expr {[llength $sorted] / 2}]
-  set low  [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
-  set high [lmap item [lrange $sorted $half end] {lindex $item 0}]
-  return [concat [split_sinks $low [expr {$depth - 1}]] [split_sinks $high [expr {$depth - 1}]]]
-}
-
-proc place_centred {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
+source flow/lib/gate_split.tcl
 set db [ord::get_db]
-set gate_master [$db findMaster $clock_gate_cell]
-set split_span [ord::microns_to_dbu $clock_gate_split_span]
-set split_groups 0
-set split_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  $inst swapMaster $gate_master
-  set output [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {[llength $sinks] == 0} {
-    continue
-  }
-  lassign [sink_box_centre $sinks] x y span
-  place_centred $inst $x $y
-  if {$span <= $split_span} {
-    continue
-  }
-  set depth [expr {$span <= 2 * $split_span ? 1 : ($span <= 4 * $split_span ? 2 : 3)}]
-  set parts [split_sinks $sinks $depth]
-  lassign [sink_box_centre [lindex $parts 0]] part_x part_y
-  place_centred $inst $part_x $part_y
-  foreach part [lrange $parts 1 end] {
-    set name clock_gate_copy_$split_groups
-    set copy [odb::dbInst_create $block $gate_master $name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-      }
-    }
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    lassign [sink_box_centre $part] part_x part_y
-    place_centred $copy $part_x $part_y
-    foreach iterm $part {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr split_groups
-  }
-  incr split_gates
-}
-puts "clock gates with split groups: $split_gates, $split_groups gate copies"
+set split_groups [split_wide_gates $clock_gate_split_span [$db findMaster $clock_gate_cell] 1]
+puts "clock gate copies for split groups: $split_groups"
 detailed_placement
 estimate_parasitics -placement
 
