@@ -41,6 +41,18 @@ proc split_sinks {iterms depth} {
   return [concat [split_sinks $low [expr {$depth - 1}]] [split_sinks $high [expr {$depth - 1}]]]
 }
 
+# Parts of a group of sinks, each spread no wider than the span (in
+# database units) where halving allows: two, four or eight parts by the
+# group's half perimeter
+proc split_by_span {iterms span} {
+  lassign [sink_box_centre $iterms] x y spread
+  if {$spread <= $span} {
+    return [list $iterms]
+  }
+  set depth [expr {$spread <= 2 * $span ? 1 : ($spread <= 4 * $span ? 2 : 3)}]
+  return [split_sinks $iterms $depth]
+}
+
 proc place_centred {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
@@ -82,8 +94,7 @@ proc split_wide_gates {span_um {gate_master ""} {centre_all 1}} {
     if {$span <= $split_span} {
       continue
     }
-    set depth [expr {$span <= 2 * $split_span ? 1 : ($span <= 4 * $split_span ? 2 : 3)}]
-    set parts [split_sinks $sinks $depth]
+    set parts [split_by_span $sinks $split_span]
     lassign [sink_box_centre [lindex $parts 0]] part_x part_y
     place_centred $inst $part_x $part_y
     foreach part [lrange $parts 1 end] {

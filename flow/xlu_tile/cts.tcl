@@ -89,14 +89,20 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock sinks: [llength $gates] gates, [llength $free] free registers"
 
-# free registers in groups of about a gate's size, each behind a driver
+# Free registers in groups of about a gate's size, each behind a driver.
+# A group spread wider than the gates' split span is cut as a gate's
+# group is: in T21 one driver of 30 registers over 35 by 29 um gave them
+# 85.6 ps of clock slew at TT.
 set free_inputs {}
 set index 0
 foreach group [split_sinks $free $clock_free_depth] {
-  lassign [sink_centre $group] x y
-  lappend free_inputs [clock_driver clock_free_$index $clock_free_buffer $x $y $group]
-  incr index
+  foreach part [split_by_span $group [ord::microns_to_dbu $clock_gate_split_span]] {
+    lassign [sink_centre $part] x y
+    lappend free_inputs [clock_driver clock_free_$index $clock_free_buffer $x $y $part]
+    incr index
+  }
 }
+puts "free register drivers: $index"
 
 # leaves over the gates and free drivers, two branches and the root
 set leaf_inputs {}
