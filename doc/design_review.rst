@@ -20,7 +20,8 @@ first tile RTL, DR-22 in the trial placement of the top, DR-23 and DR-24 in
 the first routed tiles, DR-25 in the top's global route, DR-26 to DR-33 in
 the first full pass of both levels (tile run T12, top run P8 and the flat
 timing on both), DR-34 in the top run P9, and DR-35 to DR-37 in the top run
-P10 and the tile runs T14 to T19. The findings are given in
+P10 and the tile runs T14 to T19, DR-38 in the top run P12, and DR-39 and
+DR-40 in the tile run T21. The findings are given in
 Table 1.1 with the bench run or flow run that covers each.
 
 .. list-table:: Table 1.1 Review findings
@@ -455,6 +456,42 @@ Table 1.1 with the bench run or flow run that covers each.
      - every bench run on the changed RTL, coverage and mutants of the top,
        and the next top run after its tree (``opnd_tag`` paths and launch
        from the column copies to the tiles of column 3)
+   * - DR-38
+     - The operand and result pins inside the tile are M5 shapes 96 nm
+       long, reached only by an M5 to M6 via, whose M5 enclosure reaches
+       27 nm along the pin, so the pin holds a usable M6 track over 42 nm
+       of the 64 nm pitch. The floorplan put the tiles on M4 tracks only. In
+       top run P12 the mirrored rows had a track 8 nm inside each result
+       pin's end, and each via reached 19 nm into the tile's obstruction:
+       1,040 M5 shorts that stayed through 41 detailed-routing passes.
+     - high
+     - The floorplan steps each row's origin by 8 nm and takes the first
+       at which every edge pin lies on an M4 track and every inside pin
+       holds an M6 track 27 nm from either end, in the row's orientation
+       (specification, section 10.3).
+     - top run P13's detailed route
+   * - DR-39
+     - The ``net3`` hop had no minimum delay on either side, so hold repair
+       at FF put two buffers after ``net3_in`` on the 191 ps capturing side,
+       and tile run T21 then missed setup at SS by 10.2 ps there (14
+       endpoints), with hold at FF still 0.9 ps short. The sending side
+       reaches ``net3_out`` no sooner than 107 ps after the mean clock
+       arrival at FF.
+     - medium
+     - A minimum input delay of 60 ps on ``net3_in`` and a minimum output
+       delay of -60 ps on ``net3_out``, which holds the sending side to it
+       (specification, Table 10.7).
+     - tile run T22 and its sign-off
+   * - DR-40
+     - The tile's free registers were split into eight groups by count
+       alone. In tile run T21 one group of 30 registers spread over 35 by
+       29 um behind one BUFx8, and 26 clock pins saw 85.6 ps of slew at TT
+       against 60 ps.
+     - medium
+     - A free group spread over more than the clock gates' 30 um split
+       span is halved again, as a gate's group is, each part behind its own
+       driver (specification, section 10.7).
+     - tile run T22's tree and its sign-off
 
 2 Run records
 =============

@@ -778,11 +778,27 @@ Its width is set by the west pins, the clock root and the control wires that
 turn east into the channels, not by its cells.
 
 The tile positions are given in Table 10.2, with the lower left corner
-measured from the lower left corner of the outline. They take the 11.88 um
-channels and the 12.96 um south margin of the placed top. Odd columns are
-mirrored about the y axis (MY), which swaps frame east and west, and odd
-rows about the x axis (MX), which swaps frame north and south. A tile in an
-odd column and an odd row is placed R180.
+measured from the lower left corner of the outline, as placed in run P13.
+Odd columns are mirrored about the y axis (MY), which swaps frame east and
+west, and odd rows about the x axis (MX), which swaps frame north and
+south. A tile in an odd column and an odd row is placed R180.
+
+Each origin is the nearest to its target at which the tile's pins meet the
+top's tracks in the tile's orientation. In x the origin steps by a site
+and every edge pin on M5 lies on an M5 track. In y it steps by 8 nm, the
+grid on which the 48 nm M4 and 64 nm M6 pitches meet, and two conditions
+hold: every west and east edge pin lies on an M4 track, and every operand
+and result pin inside the tile (M5, 96 nm long) holds an M6 track at least
+27 nm, the M5 enclosure of the M5 to M6 via, from either end, since the
+tile's obstruction leaves the router no other way in. A row step (270 nm)
+meets both pitches only every 2.16 um, and with rows only (run P12) the
+mirrored rows had a track 8 nm inside each result pin's end: every via
+there reached 19 nm into the tile's obstruction, 1,040 M5 shorts that no
+detailed-routing pass removed. The top's rows stop a halo short of each
+tile in any case. In run P13 the channels between rows come out at
+11.976 um, those between columns at 11.88 um, the north margin at
+12.042 um and the south margin at 14.40 um, in the same 462.4 by
+446.9 um outline.
 
 .. table:: Table 10.2 Tile positions
 
@@ -790,13 +806,13 @@ odd column and an odd row is placed R180.
    Index   x (um)      y (um)      Mirror
    ======  ==========  ==========  ===========
    x = 0   30.24                   none
-   x = 1   138.78                  MY
-   x = 2   247.32                  none
-   x = 3   355.86                  MY
-   y = 0               338.58      none
-   y = 1               230.04      MX
-   y = 2               121.50      none
-   y = 3               12.96       MX
+   x = 1   138.24                  MY
+   x = 2   246.24                  none
+   x = 3   354.24                  MY
+   y = 0               338.688     none
+   y = 1               230.592     MX
+   y = 2               122.496     none
+   y = 3               14.400      MX
    ======  ==========  ==========  ===========
 
 With this mirroring the stride-4 partners face each other across the
@@ -1042,6 +1058,16 @@ An input delay is 862 ps less the tile's capturing side, and an output delay
 862 ps less its launching side. ``tile_index`` is tied and has a maximum
 delay of 1,778 ps (two cycles) with no hold check instead of a budget.
 
+Minimum delays are zero except on the ``net3`` hop. Its sending side
+reaches ``net3_out`` no sooner than 107 ps after the mean clock arrival at
+FF (run T21), from a register through the read bypass and levels 1 and 2.
+The receiving side counts 60 ps of that as its minimum input delay on
+``net3_in``, and the sending side is held to it by a minimum output delay
+of -60 ps on ``net3_out``, so the flat path keeps at least what each tile
+assumes; the wire between them only adds. With a zero minimum, hold repair
+at FF put two buffers on the 191 ps capturing side, which then missed setup
+at SS by 10.2 ps (run T21). Shift takes the same minimum on these ports.
+
 .. table:: Table 10.7 Tile port constraints (ps)
 
    ======================================================================  ============  =============
@@ -1050,7 +1076,7 @@ delay of 1,778 ps (two cycles) with no hold check instead of a budget.
    ``opnd_data``                                                           615
    expanded ``ctl_`` fields                                                650
    other ``ctl_*``, ``reset``                                              500
-   ``net3_in``, ``net3_out``                                               671           201
+   ``net3_in``, ``net3_out`` (minimum 60 and -60)                          671           201
    ``net4_*``, ``net9_*``                                                  536           516
    ``net5_*``, ``net8_*``                                                  446           426
    ``net6_*``                                                              516           536
@@ -1135,8 +1161,11 @@ middle. This keeps the clock-pin slew within 60 ps at TT and every gated
 register one gate below a leaf. Buffers below the gate, as in runs T14 to
 T17, put one stage more under each wide group, and the balance then
 delayed every other group to match. The 243 free
-registers are split by place into eight groups, each behind a BUFx8, so
-that every register lies four cells below the clock pin. Every register
+registers are split by place into eight groups, and a group spread over
+more than the same 30 um is halved again, two to eight parts, each part
+behind a BUFx8, so that every register lies four cells below the clock
+pin. In run T21 one group of 30 registers spread over 35 by 29 um gave
+85.6 ps of clock-pin slew at TT. Every register
 group (the registers behind one gate or one free driver) is then delayed,
 one buffer stage a round with the arrivals measured again after each
 round, until its mean arrival lies within 16 ps of the latest group's.
