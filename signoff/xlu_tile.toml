@@ -64,12 +64,15 @@ name      = ["ctl_init", "ctl_combiner", "ctl_load_en", "ctl_load_entry", "ctl_s
 modes     = ["func"]
 input_ns  = [0.0, 0.500]
 
-# Level 3 exchange with the facing partner
+# Level 3 exchange with the facing partner, with the hop's derived minimum:
+# the sending side holds net3_out to 60 ps after the mean clock arrival,
+# which the receiving side counts on net3_in (design specification,
+# Table 10.7)
 [[timing.port]]
 name      = ["net3_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.671]
-output_ns = [0.0, 0.201]
+input_ns  = [0.06, 0.671]
+output_ns = [-0.06, 0.201]
 
 # Exchanges two pitches away
 [[timing.port]]
@@ -145,10 +148,18 @@ load_ff = 5
 
 # Scan shift at 100 MHz: ports get 4.4 ns of the 10 ns cycle each way
 [[timing.port]]
-name      = "*"
+name      = ["scan_in", "scan_out", "opnd_data", "res_data", "res_mask", "red_total", "reset", "ctl_*",
+             "net4_*", "net5_*", "net6_*", "net8_*", "net9_*", "net10_*", "tree_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.4]
 output_ns = [0.0, 4.4]
+
+# the level 3 hop keeps its minimum in shift
+[[timing.port]]
+name      = ["net3_*"]
+modes     = ["shift"]
+input_ns  = [0.06, 4.4]
+output_ns = [-0.06, 4.4]
 
 # ----------------------------------------------------------------------------
 # Scan
