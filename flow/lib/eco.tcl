@@ -139,7 +139,49 @@ if {[info exists eco_useful_skew] && $eco_useful_skew} {
       set delay_stages [expr {max($delay_stages, $index + 1)}]
     }
   }
+  # Registers on port paths stay within the port skew that sign-off
+  # allows around the mean arrival (5% of the period on ASAP7): a group
+  # with such a register is delayed only while each of them, one stage
+  # later, stays inside the level's limit at both corners. T22's two rounds
+  # put the register file's entry 3 two stages late, 46.1 ps after the
+  # mean at SS against 44.45 ps.
+  set port_cells [dict create]
+  if {[info exists eco_skew_port_limit]} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {[get_name $port] ni $eco_skew_static_ports} {
+        lappend inputs $port
+      }
+    }
+    foreach cell [all_fanout -from $inputs -endpoints_only -only_cells] {
+      dict set port_cells [get_full_name $cell] 1
+    }
+    foreach cell [all_fanin -to [all_outputs] -startpoints_only -only_cells] {
+      dict set port_cells [get_full_name $cell] 1
+    }
+    set clock_pins [all_registers -clock_pins -clock $clock_name]
+    set skew_means [dict create]
+    foreach {corner stage} $eco_skew_stage {
+      dict set skew_means $corner [mean_arrival $clock_pins $corner]
+    }
+    puts "eco: [dict size $port_cells] cells on port paths, mean arrivals $skew_means"
+  }
+  proc port_room {pins} {
+    global port_cells eco_skew_stage eco_skew_port_limit skew_means
+    foreach pin $pins {
+      if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      foreach {corner stage} $eco_skew_stage {
+        if {[pin_arrival $pin $corner] + $stage > [dict get $skew_means $corner] + $eco_skew_port_limit} {
+          return 0
+        }
+      }
+    }
+    return 1
+  }
   set skewed {}
+  set held 0
   dict for {entry pins} [clock_groups [all_registers -clock_pins -clock $clock_name]] {
     set cells [get_cells -of_objects $pins]
     set data  [get_pins -quiet -of_objects $cells -filter "name == D"]
@@ -153,9 +195,15 @@ if {[info exists eco_useful_skew] && $eco_useful_skew} {
     set path  [lindex [find_timing_paths -to $data -path_delay min] 0]
     set hold    [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
     if {$capture < $eco_skew_capture && $launch > $capture + $eco_skew_room && $hold > $eco_skew_hold} {
+      if {[dict size $port_cells] > 0 && ![port_room $pins]} {
+        incr held
+        continue
+      }
       lappend skewed [list $entry $capture $launch]
     }
   }
+  puts "eco: $held register groups kept at the port skew limit"
+
   foreach item $skewed {
     lassign $item entry capture launch
     puts [format "eco: skew %s, capture %.1f ps, launch %.1f ps" [[$entry getInst] getName] $capture $launch]

@@ -38,6 +38,14 @@ set eco_skew_capture  10
 set eco_skew_room     60
 set eco_skew_hold     8
 
+# Registers on port paths may end at most 40 ps after the mean arrival
+# (sign-off: 44.45 ps, 5% of the period), counting each stage as 30 ps at
+# SS and 16 ps at FF. The test controls, held by case analysis in sign-off,
+# make no port paths.
+set eco_skew_port_limit  40
+set eco_skew_stage       {ss 30 ff 16}
+set eco_skew_static_ports {scan_en test_mode}
+
 # Repair reads the extracted parasitics. On the global route's instead,
 # repair_design stopped on a net whose route reached one of its two pins
 # (RSZ-0074, T19).
