@@ -153,10 +153,10 @@ if {[info exists eco_useful_skew] && $eco_useful_skew} {
         lappend inputs $port
       }
     }
-    foreach cell [all_fanout -from $inputs -endpoints_only -only_cells] {
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
       dict set port_cells [get_full_name $cell] 1
     }
-    foreach cell [all_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
       dict set port_cells [get_full_name $cell] 1
     }
     set clock_pins [all_registers -clock_pins -clock $clock_name]
