@@ -48,6 +48,17 @@ if {$unparsed > 0} {
   error "route_repair: $unparsed violation sources not read"
 }
 
+# A detailed route that ended clean is saved as it is, with its report as
+# this stage's: routing it again would only repeat its checks (about 25 GB
+# at the top).
+if {[dict size $names] == 0} {
+  puts "route_repair: no net in violation, the detailed route is kept"
+  file copy -force $report $report_dir/5_3_repair_drc.rpt
+  save_stage 5_3_repair
+  report_drc_count $report_dir/5_3_repair_drc.rpt
+  return
+}
+
 # ----------------------------------------------------------------------------
 # Wires out, new guides, routing again
 # ----------------------------------------------------------------------------
