@@ -56,37 +56,37 @@ if {[dict size $names] == 0} {
   file copy -force $report $report_dir/5_3_repair_drc.rpt
   save_stage 5_3_repair
   report_drc_count $report_dir/5_3_repair_drc.rpt
-  return
+} else {
+
+  # ----------------------------------------------------------------------------
+  # Wires out, new guides, routing again
+  # ----------------------------------------------------------------------------
+
+  global_route -start_incremental
+  set removed 0
+  foreach name [dict keys $names] {
+    # the report escapes bus brackets, as the database may too
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route_repair: net $name of the report is not in the database"
+    }
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+  puts "route_repair: [dict size $names] nets in violation, $removed wires removed"
+
+  detailed_route -droute_end_iter $repair_iterations -output_drc $report_dir/5_3_repair_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
+  save_stage 5_3_repair
+  report_drc_count $report_dir/5_3_repair_drc.rpt
 }
-
-# ----------------------------------------------------------------------------
-# Wires out, new guides, routing again
-# ----------------------------------------------------------------------------
-
-global_route -start_incremental
-set removed 0
-foreach name [dict keys $names] {
-  # the report escapes bus brackets, as the database may too
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "route_repair: net $name of the report is not in the database"
-  }
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
-puts "route_repair: [dict size $names] nets in violation, $removed wires removed"
-
-detailed_route -droute_end_iter $repair_iterations -output_drc $report_dir/5_3_repair_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
-save_stage 5_3_repair
-report_drc_count $report_dir/5_3_repair_drc.rpt
