@@ -3,19 +3,19 @@ xlu_tile,bench_permute_latency,8
 xlu_tile,bench_reduce_latency,11
 xlu_tile,bench_results_per_cycle,1
 xlu_tile,bench_scan_latency,16
-xlu_tile,cell_area_um2,5065.57
+xlu_tile,cell_area_um2,5180.07
 xlu_tile,core_area_um2,8828.48
 xlu_tile,die_area_um2,9239.05
 xlu_tile,excepted_endpoints,1152
 xlu_tile,exceptions,8
-xlu_tile,hold_slack_ns,-0.002325
+xlu_tile,hold_slack_ns,0.005807
 xlu_tile,max_delays_ns,1.778
 xlu_tile,period_ns,0.889
-xlu_tile,power_mw,11.0815
-xlu_tile,setup_slack_ns,-0.004114
+xlu_tile,power_mw,11.2988
+xlu_tile,setup_slack_ns,0.002681
 xlu_tile,synth_cells,34605
-xlu_tile,timed_endpoints,19740
-xlu_tile,wire_length_um,254418
+xlu_tile,timed_endpoints,19742
+xlu_tile,wire_length_um,256744
 xlu_top,bench_permute_latency,8
 xlu_top,bench_reduce_latency,11
 xlu_top,bench_results_per_cycle,1
