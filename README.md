@@ -10,39 +10,37 @@ reduction, a 32-bit value. It is built in ASAP7 as sixteen placements of one
 lane tile (`xlu_tile`, four lanes each) and a top (`xlu_top`) that holds the
 operation queue, decode, reduction return and the APB configuration port.
 
-![Routed lane tile (run T20): standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
+![Routed lane tile (run T23, signed off): standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
 
 ![Routed top (run P8): tiles as outlines, the top's M5 wires in red, strip cells in blue, M9 straps in purple](runs/xlu_top_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), and the run records are in `runs/`
-(`index.rst`, with the sign-off excerpts `signoff_xlu_tile.txt` (T21) and
+(`index.rst`, with the sign-off excerpts `signoff_xlu_tile.txt` (T23) and
 `signoff_xlu_top.txt` (P8), the flat timing `flat_timing.txt` and the
 project checks `checks_final.txt` and `checks_t13.txt`).
 
 ## Status
 
-Nothing is signed off yet. The best lane tile is still T20, which fails its
-sign-off only on two scan-input hops, by 4.1 ps of setup and 2.3 ps of
-hold. T21, built by make from commit `da9795f` with a wider scan-input
-budget and a two-round ECO, passes the scan hops and fails on the `net3`
-hop (setup -10.2 ps, hold -0.9 ps), on the clock-pin slew of 26 pins and on
-its record. The last routed and signed-off top is P8; the top P12, on T21's
-views, reached a global route without overflow at -25.0 ps and was being
-routed in detail at this writing. Every open item stands in
-`signoff/pending` with its figure.
+The lane tile is signed off: run T23 (tile built by make from commit
+`21e5a20`, sign-off from commit `fb53e13`) ends with SIGNOFF PASS, 29
+checks passing and five with nothing to judge (`runs/signoff_xlu_tile.txt`,
+runs/index.rst 3.40). Setup is +2.7 ps at SS, hold +5.8 ps at FF, port
+skew 29.3 ps against 44.45 ps, clock-pin slew 44.0 ps at TT, static IR
+drop 0.51%, DRC and LVS clean. Three changes closed it: a derived 60 ps
+minimum on the `net3` hop, held by the sending side (T21 had missed by
+10.2 ps there), free-register clock groups cut by span (T21's 85.6 ps
+clock slew), and useful skew in the ECO that keeps registers on port paths
+within 40 ps of the mean arrival (T22's 46.1 ps port skew) (runs/index.rst
+3.39 and 3.40).
 
-The lane tile T20 (commit `44061a4`) passes 26 checks, DRC, LVS, IR
-drop, clocks, electrical, equivalence, the bench, coverage and mutants
-among them. `slack` is open on `scan_in[2]` (setup -4.1 ps at SS) and
-`scan_in[0]` (hold -2.3 ps at FF), two endpoints each of 8,550; every other
-path passes in both modes and all three corners. T20 carries SLVT clock
-gates, copies of a gate for each part of a wide register group, nets of at
-most 20 loads, useful skew and a partial route in its ECO, and V1 keep-outs
-around the clock gates' own cuts (runs/index.rst 3.29 to 3.34). Its
-sign-off excerpt was replaced by T21's (`runs/signoff_xlu_tile.txt`,
-runs/index.rst 3.37), and the figures below that name T20 come from its
-record in runs/index.rst 3.34.
+The top is not signed off. P13, on T21's views with T23's for its ECO,
+places each row of tiles so that every pin inside a tile has an M6 track
+for its via; P12's detailed route had stopped at 1,056 markers there, and
+P13's routed with none after seven passes (runs/index.rst 3.38). Its ECO
+and sign-off are in progress at this writing. P8 is still the last top
+with a sign-off run. Every open item stands in `signoff/pending` with its
+figure.
 
 The top (run P8, before the column copies) passes 16 checks and has
 `slack`, `clocks`, `routing`, `lvs`, `electrical` and `levels` open; `drc`
