@@ -53,18 +53,18 @@ times since, at `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their
 reasons from the top's runs (specification section 13).
 
 The targets against the measured figures are given below. Tile figures come
-from run T20 and its sign-off run (runs/index.rst 3.34); top figures
+from run T23 and its sign-off run (runs/index.rst 3.40); top figures
 from run P8 (RTL `2b6eaa8`, flow of commit `b83c99c`) and its sign-off run
-(`runs/signoff_xlu_top.txt`), with P11 and P12 (runs/index.rst 3.35 and
-3.36) where named; flat figures from `scripts/flat_timing.py` on T12 and P8
+(`runs/signoff_xlu_top.txt`), with P11 to P13 (runs/index.rst 3.35,
+3.36 and 3.38) where named; flat figures from `scripts/flat_timing.py` on T12 and P8
 (`runs/flat_timing.txt`).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, tile | 889 ps at SS, 5% OCV | setup -4.1 ps at SS on one scan-input hop (2 endpoints, TNS -4.9 ps); TT +45.5 ps, FF +68.9 ps | T20 sign-off | open by 4.1 ps |
-| Hold, tile | no violation | +4.5 ps SS, +4.3 ps TT, -2.3 ps FF on one scan-input hop (2 endpoints), the same in shift | T20 sign-off | open by 2.3 ps |
-| Shift, tile | 100 MHz | setup passes, hold as in function | T20 sign-off | hold open |
-| Tile clock | planned tree, 230 ps, 40 ps spread | latency 203.5 ps, skew 46.6 ps, slew 50 ps (sign-off); view insertion 208.5 ps at SS in T18 | T20, T18 | met |
+| Core clock, tile | 889 ps at SS, 5% OCV | setup +2.7 ps at SS, +54.6 ps TT, +80.0 ps FF | T23 sign-off | met |
+| Hold, tile | no violation | +27.4 ps SS, +16.1 ps TT, +5.8 ps FF, the same in shift | T23 sign-off | met |
+| Shift, tile | 100 MHz | setup +915 ps at SS, hold as in function | T23 sign-off | met |
+| Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | met |
 | Core clock, top | 889 ps at SS | setup -172.8 ps at SS (TNS -20.8 ns), output -195 ps (P8 sign-off); P12 at global route -25.0 ps (TNS -0.42 ns), `opnd_tag` into the queue's position tags and `opnd_data` into the south row | P8 sign-off, P12 global route | open |
 | Hold, top | no violation | -16.3 ps SS, -18.3 ps TT, -45.7 ps FF (`opnd_data` into tile 0); P12 +8.8 ps after its tree, -24.0 ps at global route before the ECO's repair | P8 sign-off, P12 | open |
 | Flat timing | no violation | func SS setup -228.3 ps, hold -16.3 ps; func FF setup -2.6 ps, hold -35.5 ps (T12 with P8) | T12 with P8 | open |
@@ -74,16 +74,16 @@ from run P8 (RTL `2b6eaa8`, flow of commit `b83c99c`) and its sign-off run
 | Permute latency | at most 8 | 8 | sign-off bench | met |
 | Scan latency | at most 17 | 16 | sign-off bench | met |
 | Reduction latency | at most 17 | 11 | sign-off bench | met |
-| Tile cells | about 24,000 (estimate) | 34,605 synthesized at ENTRIES 4, 43,420 routed | T20 | about 44% over the estimate, spec section 12 |
+| Tile cells | about 24,000 (estimate) | 34,605 synthesized at ENTRIES 4, 44,934 routed | T23 | about 44% over the estimate, spec section 12 |
 | Top own cells | about 11,000 (estimate) | 14,327 synthesized | P12 | |
-| SLVT share | at most 32% | tile 8.5% after ECO, top 9.5% after its tree (flow reports) | T20, P10 | met |
-| Tile utilization | 52% after global placement | 52.3% after global placement, 57.8% routed; 96.12 um square; the floorplan and channel check passes on T20 with P10 | T20, `runs/checks_t20.txt` | met |
-| Tile die area | at most 9,350 um2 | 9,239 um2, cell area 5,066 um2 | T20 sign-off | met |
+| SLVT share | at most 32% | tile 8.5% after ECO, top 7.7% after its tree (flow reports) | T23, P13 | met |
+| Tile utilization | 52% after global placement | 52.3% after global placement, 59.1% routed; 96.12 um square; `flow/check_floorplan.py` passes on T23's global placement and on P13 with it | T23, P13 | met |
+| Tile die area | at most 9,350 um2 | 9,239 um2, cell area 5,180 um2 | T23 sign-off | met |
 | Top die area | at most 208,700 um2 | 462.4 by 446.9 um (206,624 um2) | P8, P10 | met |
 | Channels | at most 12 um | 11.88 um | P10 | met |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.61% (4.2 mV, T20); top 1.98% (13.9 mV, P8), not yet measured on P10's grid | sign-off | tile met, top open |
-| Power at TT | | tile 11.08 mW (T20); top 215 mW with its tiles (P8) | sign-off | |
-| DRC, LVS | clean | tile clean in the deck's windows and LVS clean (T20); top 497 router markers, 78 shorts, deck not run on P8 | sign-off | tile met, top open |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV, T23); top 1.98% (13.9 mV, P8), not yet measured on P10's grid | sign-off | tile met, top open |
+| Power at TT | | tile 11.30 mW (T23); top 215 mW with its tiles (P8) | sign-off | |
+| DRC, LVS | clean | tile clean in the deck's windows and LVS clean (T23); top 497 router markers, 78 shorts, deck not run on P8 | sign-off | tile met, top open |
 | Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043, every chain shifts on T20's final netlist; top 16 and one of 52 | `runs/checks_t20.txt` | tile met |
 | Four-state reset | no unknown control output | passes on the synthesized netlists of this RTL | CI | met |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, CI | met |
@@ -97,19 +97,17 @@ register stages) and the delay-oriented mapping at SS.
 
 ## What is open
 
-- Tile. T20's two scan-input hops missed by 4.1 ps of setup and 2.3 ps of
-  hold; the scan-input budget is now 686 ps and T21's scan hops pass. T21
-  misses on the `net3` hop instead (setup -10.2 ps, hold -0.9 ps), whose
-  191 ps capturing side has no room at SS for the hold buffers that its
-  zero minimum delay needs at FF, and on the clock-pin slew of 26 pins
-  after the ECO's second round (85.6 ps at TT against 60 ps) (runs/index.rst
-  3.37).
-- Top timing. P12, with the queue's decode register at the strip's north
-  end below the beat tag pins, reached -38.9 ps after its tree and
-  -25.0 ps (TNS -0.42 ns) at global route, from `opnd_tag` into the queue's
-  position tags and `opnd_data` into the south row of tiles (runs/index.rst
-  3.36). P11, with the register at the strip's middle, stood at -68.0 ps
-  and -54.5 ps.
+- Tile. Signed off (T23). Its setup margin at SS is thin (+2.7 ps, a
+  `ctl_select` input into the capture register), and each ECO round's
+  partial route can still stop on a pin without access (DRT-1231) and fall
+  back to a new global route (runs/index.rst 3.39 and 3.40).
+- Top timing. P12 reached -25.0 ps (TNS -0.42 ns) at global route, and
+  P13, with the same flow and the rows moved, -51.7 ps (TNS -3.0 ns): input
+  ports into the queue at the strip's north end (`op_tag` into the count,
+  `op_valid` through two hold buffers into clock gate copies, `opnd_tag`
+  into the position tags) (runs/index.rst 3.36 and 3.38). After extraction
+  P13's worst paths are the operand wires into row 3, whose repeaters are
+  small (BUFx2 and BUFx3 on 18 to 30 fF).
 - Clock insertion. The top's tree now holds its own branch's first stages
   beside the port buffer, copies the gates of widely spread register
   groups and balances the own registers to the middle of the tiles' flops
@@ -117,13 +115,15 @@ register stages) and the delay-oriented mapping at SS.
   289.6 ps and every register lies within 545.8 ps at SS with the derate
   on placement parasitics. The flat measurement on a routed pair is still
   to be made.
-- Top routing. P12's global route has no overflow. Its detailed route
-  came down to 1,056 markers after five passes and stayed there: every one
-  is an M5 short or spacing marker where the top reaches a tile's M4 edge
-  pin by a via from M5 inside the tile's outline, which the tile's abstract
-  obstructs (runs/index.rst 3.36). `drc` has not been run on a top since
-  P7.
-- Top ECO. The scripted stage (`make top-eco`) exists and has not run.
+- Top routing. P12's detailed route stopped at 1,056 markers at the tiles'
+  inside pins, whose M6 landing the floorplan did not check; P13 places the
+  rows so that each inside pin has an M6 track and routed with no marker
+  after seven passes (79 minutes, 37 GB; runs/index.rst 3.38). `drc` has
+  not been run on a top since P7.
+- Top ECO. P13's ECO (`make top-eco`, on T23's views) was running at this
+  writing; P13 stood at -73.7 ps of setup and -11.5 ps of hold after
+  extraction, on the operand wires into row 3 and column 3's outcome
+  register into tile 15.
 - Flat timing, insertion and skew have not been run on a routed pair since
   T12 with P8. `make signoff` from a clean checkout has not finished once.
 - Hand-off. The targets exist (`flow/handoff.mk`). The top's abstract now
