@@ -12,12 +12,12 @@ operation queue, decode, reduction return and the APB configuration port.
 
 ![Routed lane tile (run T23, signed off): standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
 
-![Routed top (run P8): tiles as outlines, the top's M5 wires in red, strip cells in blue, M9 straps in purple](runs/xlu_top_routed.png)
+![Routed top (run P13): tiles as outlines, the top's cells and wires](runs/xlu_top_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), and the run records are in `runs/`
 (`index.rst`, with the sign-off excerpts `signoff_xlu_tile.txt` (T23) and
-`signoff_xlu_top.txt` (P8), the flat timing `flat_timing.txt` and the
+`signoff_xlu_top.txt` (P13), the flat timing `flat_timing.txt` and the
 project checks `checks_final.txt` and `checks_t13.txt`).
 
 ## Status
@@ -34,30 +34,29 @@ clock slew), and useful skew in the ECO that keeps registers on port paths
 within 40 ps of the mean arrival (T22's 46.1 ps port skew) (runs/index.rst
 3.39 and 3.40).
 
-The top is not signed off. P13, on T21's views with T23's for its ECO,
-places each row of tiles so that every pin inside a tile has an M6 track
-for its via; P12's detailed route had stopped at 1,056 markers there, and
-P13's routed with none after seven passes (runs/index.rst 3.38). Its ECO
-and sign-off are in progress at this writing. P8 is still the last top
-with a sign-off run. Every open item stands in `signoff/pending` with its
-figure.
+The top is not signed off. P13 (runs/index.rst 3.38) places each row of
+tiles so that every pin inside a tile has an M6 track for its via; P12's
+detailed route had stopped at 1,056 markers there, and P13's routed with
+none. After its ECO on T23's views, its sign-off with T23
+(`runs/signoff_xlu_top.txt`) passes 21 checks, LVS, electrical, sdc,
+levels, equivalence, the bench, coverage and mutants among them. Open:
+setup -39.3 ps at SS (22 endpoints, `opnd_tag` into column 3's outcome
+registers), clock-pin slew on 107 pins of one stock tree leaf (153.8 ps at
+TT), 14 M6.W.3 DRC markers and one M7 spacing marker on the H-tree's path,
+static IR drop 3.40% against 2.25%, and the flat timing (-65.5 ps at SS).
+Flat clock insertion on the routed pair is 499.0 to 578.2 ps at SS with
+the derate, skew 79.2 ps, within 590 and 100 ps. Every open item stands in
+`signoff/pending` with its figure.
 
-The top (run P8, before the column copies) passes 16 checks and has
-`slack`, `clocks`, `routing`, `lvs`, `electrical` and `levels` open; `drc`
-was not run on P8. P10 (RTL `ade2364`) reached the tiles' pins at 307.5 ps
-and every register at 498.5 to 562.1 ps at SS on placement parasitics, and
-its global route on a routing view of the tile ended without overflow, the
-first top to do so. Its setup misses by 98.7 ps from `opnd_tag` into the
-column copies. The RTL was frozen at commit `d8e6eff` and changed four
-times since, at `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their
-reasons from the top's runs (specification section 13).
+The RTL was frozen at commit `d8e6eff` and changed four times since, at
+`2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
+top's runs (specification section 13).
 
 The targets against the measured figures are given below. Tile figures come
 from run T23 and its sign-off run (runs/index.rst 3.40); top figures
-from run P8 (RTL `2b6eaa8`, flow of commit `b83c99c`) and its sign-off run
-(`runs/signoff_xlu_top.txt`), with P11 to P13 (runs/index.rst 3.35,
-3.36 and 3.38) where named; flat figures from `scripts/flat_timing.py` on T12 and P8
-(`runs/flat_timing.txt`).
+from run P13 and its sign-off run with T23 (`runs/signoff_xlu_top.txt`,
+runs/index.rst 3.38); flat figures from `scripts/flat_timing.py` on T23
+with P13 (`runs/flat_timing.txt`).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -65,11 +64,11 @@ from run P8 (RTL `2b6eaa8`, flow of commit `b83c99c`) and its sign-off run
 | Hold, tile | no violation | +27.4 ps SS, +16.1 ps TT, +5.8 ps FF, the same in shift | T23 sign-off | met |
 | Shift, tile | 100 MHz | setup +915 ps at SS, hold as in function | T23 sign-off | met |
 | Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | met |
-| Core clock, top | 889 ps at SS | setup -172.8 ps at SS (TNS -20.8 ns), output -195 ps (P8 sign-off); P12 at global route -25.0 ps (TNS -0.42 ns), `opnd_tag` into the queue's position tags and `opnd_data` into the south row | P8 sign-off, P12 global route | open |
-| Hold, top | no violation | -16.3 ps SS, -18.3 ps TT, -45.7 ps FF (`opnd_data` into tile 0); P12 +8.8 ps after its tree, -24.0 ps at global route before the ECO's repair | P8 sign-off, P12 | open |
-| Flat timing | no violation | func SS setup -228.3 ps, hold -16.3 ps; func FF setup -2.6 ps, hold -35.5 ps (T12 with P8) | T12 with P8 | open |
-| Clock insertion | at most 590 ps, skew 100 ps | T12 with P8 routed: 627 to 744 ps at SS, skew 116 ps. P12's tree on placement parasitics: tile pins at 289.8 ps, every register at 431.8 to 519.8 ps at SS before derate, 545.8 ps with it, skew 88.0 ps (P11's last tree 453.3 to 502.0 ps, skew 48.8 ps) | T12 with P8, P11 and P12 trees | open until measured flat on a routed pair |
-| Top congestion | no overflow before detailed routing | P12: none after five extra global-route passes (M6 37.8%, M7 45.3%); P8 entered detailed routing with 11,636 | P12 | met at global route |
+| Core clock, top | 889 ps at SS | setup -39.3 ps at SS (22 of 27,044 endpoints, TNS -0.33 ns), `opnd_tag` into column 3's outcome registers | P13 sign-off | open |
+| Hold, top | no violation | passes at SS, TT and FF in both modes | P13 sign-off | met |
+| Flat timing | no violation | func SS setup -65.5 ps (TNS -6.6 ns), hold +25.3 ps (T23 with P13, sign-off parasitics) | T23 with P13 | open |
+| Clock insertion | at most 590 ps, skew 100 ps | every `clk` register at 499.0 to 578.2 ps at SS with the derate, skew 79.2 ps, on the routed pair | T23 with P13 | met at SS |
+| Top congestion | no overflow before detailed routing | P13: none (M6 37.8%, M7 45.6%); detailed route without markers after seven passes | P13 | met |
 | Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | sign-off bench | met |
 | Permute latency | at most 8 | 8 | sign-off bench | met |
 | Scan latency | at most 17 | 16 | sign-off bench | met |
@@ -79,11 +78,11 @@ from run P8 (RTL `2b6eaa8`, flow of commit `b83c99c`) and its sign-off run
 | SLVT share | at most 32% | tile 8.5% after ECO, top 7.7% after its tree (flow reports) | T23, P13 | met |
 | Tile utilization | 52% after global placement | 52.3% after global placement, 59.1% routed; 96.12 um square; `flow/check_floorplan.py` passes on T23's global placement and on P13 with it | T23, P13 | met |
 | Tile die area | at most 9,350 um2 | 9,239 um2, cell area 5,180 um2 | T23 sign-off | met |
-| Top die area | at most 208,700 um2 | 462.4 by 446.9 um (206,624 um2) | P8, P10 | met |
+| Top die area | at most 208,700 um2 | 462.4 by 446.9 um (206,620 um2) | P13 sign-off | met |
 | Channels | at most 12 um | 11.88 um | P10 | met |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV, T23); top 1.98% (13.9 mV, P8), not yet measured on P10's grid | sign-off | tile met, top open |
-| Power at TT | | tile 11.30 mW (T23); top 215 mW with its tiles (P8) | sign-off | |
-| DRC, LVS | clean | tile clean in the deck's windows and LVS clean (T23); top 497 router markers, 78 shorts, deck not run on P8 | sign-off | tile met, top open |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV, T23); top 3.40% (23.8 mV at tile 9, P13) | sign-off | tile met, top open |
+| Power at TT | | tile 11.30 mW (T23); top 218.3 mW with its tiles (P13) | sign-off | |
+| DRC, LVS | clean | tile clean in the deck's windows and LVS clean (T23); top LVS clean, 14 M6.W.3 markers and one M7 spacing marker on the H-tree's path (P13) | sign-off | tile met, top open |
 | Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043, every chain shifts on T20's final netlist; top 16 and one of 52 | `runs/checks_t20.txt` | tile met |
 | Four-state reset | no unknown control output | passes on the synthesized netlists of this RTL | CI | met |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, CI | met |
@@ -101,31 +100,22 @@ register stages) and the delay-oriented mapping at SS.
   `ctl_select` input into the capture register), and each ECO round's
   partial route can still stop on a pin without access (DRT-1231) and fall
   back to a new global route (runs/index.rst 3.39 and 3.40).
-- Top timing. P12 reached -25.0 ps (TNS -0.42 ns) at global route, and
-  P13, with the same flow and the rows moved, -51.7 ps (TNS -3.0 ns): input
-  ports into the queue at the strip's north end (`op_tag` into the count,
-  `op_valid` through two hold buffers into clock gate copies, `opnd_tag`
-  into the position tags) (runs/index.rst 3.36 and 3.38). After extraction
-  P13's worst paths are the operand wires into row 3, whose repeaters are
-  small (BUFx2 and BUFx3 on 18 to 30 fF).
-- Clock insertion. The top's tree now holds its own branch's first stages
-  beside the port buffer, copies the gates of widely spread register
-  groups and balances the own registers to the middle of the tiles' flops
-  (P11, runs/index.rst 3.35): the tile pins moved from 328.7 ps to
-  289.6 ps and every register lies within 545.8 ps at SS with the derate
-  on placement parasitics. The flat measurement on a routed pair is still
-  to be made.
-- Top routing. P12's detailed route stopped at 1,056 markers at the tiles'
-  inside pins, whose M6 landing the floorplan did not check; P13 places the
-  rows so that each inside pin has an M6 track and routed with no marker
-  after seven passes (79 minutes, 37 GB; runs/index.rst 3.38). `drc` has
-  not been run on a top since P7.
-- Top ECO. P13's ECO (`make top-eco`, on T23's views) was running at this
-  writing; P13 stood at -73.7 ps of setup and -11.5 ps of hold after
-  extraction, on the operand wires into row 3 and column 3's outcome
-  register into tile 15.
-- Flat timing, insertion and skew have not been run on a routed pair since
-  T12 with P8. `make signoff` from a clean checkout has not finished once.
+- Top timing. P13 misses setup by 39.3 ps at SS after its ECO (22
+  endpoints): `opnd_tag` from the strip's north pins over about 350 um into
+  column 3's row outcome registers, then operand wires into tiles 12 and 13
+  (-18.5 ps). The flat run on the pair reads -65.5 ps at SS. The ECO
+  resizes only; the operand repeaters into row 3 come from placement and
+  are small (runs/index.rst 3.38).
+- Top clocks. 107 clock pins see up to 153.8 ps of slew at TT behind the
+  tree builder's leaf `clkbuf_3_7__f_clock_own_regs`, whose 15 loads spread
+  over 222 um. The H-tree's wide-rule wires leave 14 M6.W.3 DRC markers and
+  one M7 spacing marker. Insertion and skew are within their limits at SS
+  on the routed pair (578.2 ps, 79.2 ps).
+- Top IR drop. 3.40% static drop against 2.25% at the tiles of row 2,
+  not yet traced; P8 read 1.98% before P10's narrower M8 stacks.
+- `make signoff` from a clean checkout has not finished once; P13 was built
+  on T21's views up to its ECO, and its later stages were run with make's
+  `-o` (runs/index.rst 3.38).
 - Hand-off. The targets exist (`flow/handoff.mk`). The top's abstract now
   takes its M8 straps as supply pins beside the M9 ones and is blocked to
   the die's east edge, tried on P11's floorplan database only; release 1.0
