@@ -12,7 +12,7 @@ operation queue, decode, reduction return and the APB configuration port.
 
 ![Routed lane tile (run T23, signed off): standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
 
-![Routed top (run P13): tiles as outlines, the top's cells and wires](runs/xlu_top_routed.png)
+![Routed top (run P13): tiles as outlines, the top's M5 wires in red, cells in blue, M9 straps in purple](runs/xlu_top_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), and the run records are in `runs/`
