@@ -550,3 +550,23 @@ names are those of the run records.
        to 14. The frozen RTL of T11 keeps that structure, and the worst
        path between tiles in the flat run, -103 ps, runs from tile 1 into
        tile 3 (stride 8), not from tile 3 into tile 4.
+   * - DR-10
+     - flat timing and insertion on the routed pair (T23 with P13)
+     - Met at SS. Every ``clk`` register of the tiles and the top is
+       clocked at 499.0 to 578.2 ps at SS with the 5% derate, a skew of
+       79.2 ps, against 590 ps and 100 ps. The tile's tree gives a latency
+       of 204.7 ps and a skew of 48.4 ps in its own sign-off.
+   * - DR-38
+     - top detailed route (P13)
+     - Met. The rows of P13 stand where each inside pin holds an M6 track,
+       and the detailed route ended without a marker after seven passes
+       (P12: 1,056 after 41 passes).
+   * - DR-39
+     - tile sign-off (T22, T23)
+     - Met. No ``net3`` path misses: T23's worst setup at SS is +2.7 ps on
+       another input, and the hop is the worst setup path at TT and FF
+       only, at +54.6 and +80.0 ps.
+   * - DR-40
+     - tile sign-off (T22, T23)
+     - Met. The 243 free registers hang from 14 drivers, and the clock-pin
+       slew is 41.3 ps at TT in T22 and 44.0 ps in T23, against 60 ps.
