@@ -418,11 +418,13 @@ foreach clock [list $core_clock $apb_clock] {
   set net_report [captured {report_net -digits 3 $clock}]
   set caps {}
   foreach kind {Pin Wire Total} {
-    if {![regexp -line "^ *$kind capacitance: (\\S+)-(\\S+)" $net_report -> low high]} {
+    # a range low-high, or one figure where both are equal
+    if {![regexp -line "^ *$kind capacitance: (\\S+)\$" $net_report -> range]
+        || ![regexp {^([0-9.eE+]+)(?:-([0-9.eE+]+))?$} $range -> low high]} {
       close $channel
       error "report_net of $clock gives no $kind capacitance:\n$net_report"
     }
-    lappend caps $high
+    lappend caps [expr {$high eq "" ? $low : $high}]
   }
   set slews {}
   foreach property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} {
