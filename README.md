@@ -66,8 +66,8 @@ with P13 (`runs/flat_timing.txt`).
 | Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | met |
 | Core clock, top | 889 ps at SS | setup -39.3 ps at SS (22 of 27,044 endpoints, TNS -0.33 ns), `opnd_tag` into column 3's outcome registers | P13 sign-off | open |
 | Hold, top | no violation | passes at SS, TT and FF in both modes | P13 sign-off | met |
-| Flat timing | no violation | func SS setup -65.5 ps (TNS -6.6 ns), hold +25.3 ps (T23 with P13, sign-off parasitics) | T23 with P13 | open |
-| Clock insertion | at most 590 ps, skew 100 ps | every `clk` register at 499.0 to 578.2 ps at SS with the derate, skew 79.2 ps, on the routed pair | T23 with P13 | met at SS |
+| Flat timing | no violation | func SS setup -65.5 ps (TNS -6.6 ns), hold +25.3 ps; FF setup +115.5 ps, hold +5.8 ps; shift passes (T23 with P13, sign-off parasitics) | T23 with P13 | open at SS |
+| Clock insertion | at most 590 ps, skew 100 ps | every `clk` register at 499.0 to 578.2 ps at SS with the derate, skew 79.2 ps; FF 300.2 to 380.9 ps, skew 80.8 ps, on the routed pair | T23 with P13 | met |
 | Top congestion | no overflow before detailed routing | P13: none (M6 37.8%, M7 45.6%); detailed route without markers after seven passes | P13 | met |
 | Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | sign-off bench | met |
 | Permute latency | at most 8 | 8 | sign-off bench | met |
