@@ -111,8 +111,10 @@ register stages) and the delay-oriented mapping at SS.
   over 222 um. The H-tree's wide-rule wires leave 14 M6.W.3 DRC markers and
   one M7 spacing marker. Insertion and skew are within their limits at SS
   on the routed pair (578.2 ps, 79.2 ps).
-- Top IR drop. 3.40% static drop against 2.25% at the tiles of row 2,
-  not yet traced; P8 read 1.98% before P10's narrower M8 stacks.
+- Top IR drop. 3.40% static drop against 2.25%. Every tile instance
+  reads 23 to 24 mV and the channel cells 1 to 12 mV, so the drop lies on
+  the way from the M9 sources through the M8 stacks to each tile's M5
+  supply pins; P8 read 1.98% before P10 narrowed those stacks to 0.32 um.
 - `make signoff` from a clean checkout has not finished once; P13 was built
   on T21's views up to its ECO, and its later stages were run with make's
   `-o` (runs/index.rst 3.38).
