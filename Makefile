@@ -306,10 +306,57 @@ check-floorplan: $(TILE)/3_1_gpl.odb $(TOP)/3_place.odb
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-# The tile is signed off first, since the top's levels check reads its run.
-.PHONY: signoff
-signoff: tile-gds tile-views top-gds
-	signoff run signoff/xlu_tile.toml -j 8
-	signoff run signoff/xlu_top.toml -j 8
-	$(MAKE) check-floorplan check-scan check-reset
-	python3 scripts/flat_timing.py --jobs 2 --threads 8
+# make signoff builds both levels from the committed files with their
+# hand-off views, signs off the tile and then the top (whose levels check
+# reads the tile's run), and runs the project's checks, the flat timing and
+# the insertion report on the final netlists. SIGNOFF_FLAGS = --release
+# applies the release bars. Every step runs even when one before it failed;
+# the target then fails, naming each failed step. Each level's wall-clock
+# time is written to build/times/.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+CHECK_OUT     := build/checks
+
+# step NAME, COMMAND: run one step, keep its output and exit status
+define step
+	@mkdir -p $(CHECK_OUT)
+	@echo "== $(1)"
+	@set +e; $(2) > $(CHECK_OUT)/$(1).out 2>&1; echo $$? > $(CHECK_OUT)/$(1).rc; \
+	  tail -n 3 $(CHECK_OUT)/$(1).out; echo "$(1) exit $$(cat $(CHECK_OUT)/$(1).rc)"
+endef
+
+# stamp_time NAME: the date at which a level's build or sign-off ended
+define stamp_time
+	@mkdir -p build/times
+	@date -u +%s > build/times/$(1)
+endef
+
+.PHONY: signoff signoff-tile signoff-top signoff-rest time-start
+
+time-start:
+	$(call stamp_time,start)
+
+signoff-tile: tile-gds tile-views handoff-tile | time-start
+	$(call stamp_time,tile_built)
+	$(call step,signoff_xlu_tile,signoff run signoff/xlu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call stamp_time,tile_signed)
+
+signoff-top: top-gds signoff-tile
+	$(call stamp_time,top_built)
+	$(call step,signoff_xlu_top,signoff run signoff/xlu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call stamp_time,top_signed)
+
+signoff-rest: signoff-top
+	$(call step,handoff,$(MAKE) handoff-top handoff-views handoff-notes)
+	$(call step,check_floorplan,$(MAKE) check-floorplan)
+	$(call step,check_scan,$(MAKE) check-scan)
+	$(call step,check_reset,$(MAKE) check-reset)
+	$(call step,flat_timing,python3 scripts/flat_timing.py --jobs 2 --threads 8 --out build/flat)
+	$(call step,clock_insertion,python3 scripts/clock_insertion.py --jobs 3 --threads 9 \
+	  --out build/clock_insertion --runs "make signoff at $$(git rev-parse --short HEAD)")
+	$(call stamp_time,end)
+
+signoff: signoff-rest
+	@failed=""; for rc in $(CHECK_OUT)/*.rc; do \
+	  [ "$$(cat $$rc)" = 0 ] || failed="$$failed $$(basename $$rc .rc)"; done; \
+	  if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; echo "every step passed"
