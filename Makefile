@@ -336,8 +336,11 @@ endef
 time-start:
 	$(call stamp_time,start)
 
-signoff-tile: tile-gds tile-views handoff-tile | time-start
+# The hand-off steps hash the final databases, which are no prerequisites
+# of make's (flow/handoff.mk), so they run once the level is built.
+signoff-tile: tile-gds tile-views | time-start
 	$(call stamp_time,tile_built)
+	$(call step,handoff_tile,$(MAKE) handoff-tile)
 	$(call step,signoff_xlu_tile,signoff run signoff/xlu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call stamp_time,tile_signed)
 
