@@ -65,4 +65,22 @@ proc detailed_route {args} {
   }
 }
 
+# Own register groups whose launched paths miss give up a delay stage of
+# the tree where their captured paths have room (flow/xlu_top/eco_skew.tcl).
+# The edit is made as the repair's incremental global route opens, and
+# each gate or leaf that lost a stage is then taken as changed, so that its
+# nets are routed again with the repair's.
+source flow/xlu_top/eco_skew.tcl
+rename global_route eco_global_route
+proc global_route {args} {
+  global before eco_skew_done
+  eco_global_route {*}$args
+  if {[lsearch -exact $args -start_incremental] >= 0 && ![info exists eco_skew_done]} {
+    set eco_skew_done 1
+    foreach name [early_launch_groups 1] {
+      dict unset before $name
+    }
+  }
+}
+
 source flow/lib/eco.tcl
