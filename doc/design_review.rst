@@ -551,8 +551,19 @@ Table 1.1 with the bench run or flow run that covers each.
        flat insertion reached 597.7 ps with 101.4 ps of skew.
      - high
      - The top's non-leaf clock nets are routed on M6 and M7 only, where
-       the estimate puts them (commit ``51d8be8``).
-     - top run P16's routed tree against its estimate, flat insertion
+       the estimate puts them (commit ``51d8be8``). In P16 the routed own
+       registers still came out about 35 ps later than estimated, the gate
+       copies' groups of columns 1 to 3 at 510 to 559 ps against a middle
+       of 480.7 ps, and column 3's outcome registers launched at 598 ps
+       into their tiles' control pins. The top's ECO therefore takes delay
+       stages of the tree off a group whose launched paths miss setup
+       while its captured paths keep more slack, its function hold 15 ps
+       beyond the stage, and its port registers within 40 ps of the mean
+       (``flow/xlu_top/eco_skew.tcl``, commit ``e3b61a5``). On P16's final
+       database, in a session without routing, it took nine stages off
+       seven gate copies and moved the worst slack from -110.9 to -94.7 ps.
+     - top run P16's routed tree against its estimate; the ECO of P16's
+       final database with the stage removal (run P17), flat insertion
 
 2 Run records
 =============
