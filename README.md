@@ -24,6 +24,12 @@ P13) and `checks_t13.txt`).
 
 ## Status
 
+Release run R1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `a13e56d`) rebuilt the tile by make and signed it off under the
+release bars: SIGNOFF PASS, 30 checks passing, `rebuilt` 4 of 4, every
+figure equal to T23's (`runs/release_xlu_tile.txt`). Its top is still in
+its ECO at the time of writing.
+
 The lane tile is signed off: run T23 (tile built by make from commit
 `21e5a20`, sign-off from commit `fb53e13`) ends with SIGNOFF PASS, 29
 checks passing and five with nothing to judge (`runs/signoff_xlu_tile.txt`,
