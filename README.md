@@ -10,68 +10,50 @@ reduction, a 32-bit value. It is built in ASAP7 as sixteen placements of one
 lane tile (`xlu_tile`, four lanes each) and a top (`xlu_top`) that holds the
 operation queue, decode, reduction return and the APB configuration port.
 
-![Routed lane tile (run T23, signed off): standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
-
-![Routed top (run P13): tiles as outlines, the top's M5 wires in red, cells in blue, M9 straps in purple](runs/xlu_top_routed.png)
+![Routed lane tile (run T23, signed off, and rebuilt identically by the release run R1): standard cells, M5 signal wires and the M5 supply straps](runs/xlu_tile_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
-`integration.rst`, `design_review.rst`), and the run records are in `runs/`
-(`index.rst`, with the sign-off excerpts `signoff_xlu_tile.txt` (T23) and
-`signoff_xlu_top.txt` (P13) and `signoff_xlu_top_p15.txt` (P15), the flat
-timing `flat_timing.txt`, the insertion and skew report
-`clock_insertion.txt`, and the project checks `checks_final.txt` (T23 with
-P13) and `checks_t13.txt`).
+`integration.rst`, `design_review.rst`, and the release notes
+`release.rst`), and the run records are in `runs/` (`index.rst`, with the
+sign-off excerpts `signoff_xlu_tile.txt` (T23), `signoff_xlu_top.txt`
+(P13), `signoff_xlu_top_p15.txt` (P15) and the release run's
+`release_xlu_tile.txt` (R1), the flat timing `flat_timing.txt`, the
+insertion and skew report `clock_insertion.txt`, the project checks
+`checks_final.txt` (T23 with P13), and the routed top's picture
+`xlu_top_routed.png` (P13)).
 
 ## Status
 
-Release run R1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `a13e56d`) rebuilt the tile by make and signed it off under the
-release bars: SIGNOFF PASS, 30 checks passing, `rebuilt` 4 of 4, every
-figure equal to T23's (`runs/release_xlu_tile.txt`). Its top is still in
-its ECO at the time of writing.
+Release 1.0 is cut from commit `a13e56d` by the release run R1: `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone, with an empty home
+folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
 
-The lane tile is signed off: run T23 (tile built by make from commit
-`21e5a20`, sign-off from commit `fb53e13`) ends with SIGNOFF PASS, 29
-checks passing and five with nothing to judge (`runs/signoff_xlu_tile.txt`,
-runs/index.rst 3.40). Setup is +2.7 ps at SS, hold +5.8 ps at FF, port
-skew 29.3 ps against 44.45 ps, clock-pin slew 44.0 ps at TT, static IR
-drop 0.51%, DRC and LVS clean. Three changes closed it: a derived 60 ps
-minimum on the `net3` hop, held by the sending side (T21 had missed by
-10.2 ps there), free-register clock groups cut by span (T21's 85.6 ps
-clock slew), and useful skew in the ECO that keeps registers on port paths
-within 40 ps of the mean arrival (T22's 46.1 ps port skew) (runs/index.rst
-3.39 and 3.40).
-
-The top is not signed off. Two full sign-offs with T23 stand, each with
-its own misses:
-
-- P13 (runs/index.rst 3.38, `runs/signoff_xlu_top.txt`) has the best
-  timing: setup -39.3 ps at SS (22 endpoints, `opnd_tag` into column 3's
-  outcome registers), hold passes, and flat insertion on the pair is 499.0
-  to 578.2 ps at SS, skew 79.2 ps (`runs/clock_insertion.txt`). It fails
-  the static IR drop (3.40%), 14 M6.W.3 DRC markers, and clock-pin slew on
-  107 pins (153.8 ps at TT). Flat setup is -65.5 ps at SS.
-- P15 (runs/index.rst 3.42, `runs/signoff_xlu_top_p15.txt`, built by make
-  from commit `80182dd`) is the latest, and `signoff/pending` describes
-  it. With one more M8 pair across each tile's middle, the clock trunk at
-  three times the minimum width and the tree's leaves moved to their
-  registers, it passes IR (1.88% VDD, 2.00% VSS against 2.25%), DRC in the
-  deck's windows and LVS, with one clock pin over the slew limit (97 ps).
-  It misses setup by 87.5 ps at SS (column 3's outcome registers into
-  their tiles' control pins), port skew by 11 ps on two registers, and has
-  57 spacing markers beside the wide clock feed. Its own registers' tree
-  came out about 26 ps later than balanced after routing, 60 ps for some
-  groups, so flat insertion on T23 with P15 reaches 597.7 ps with 101.4 ps
-  of skew.
-
-P16 (commit `51d8be8`) routes the top's non-leaf clock nets on M6 and M7,
-where the tree's wire estimate puts them. It routed in detail without a
-marker and reads -113.9 ps after extraction (P15: -136.3 ps), but its own
-registers' routed tree is still about 35 ps later than balanced, so the
-cause of that drift is open (runs/index.rst 3.42). P16 has no ECO or
-sign-off. The top's ECO
-now runs its partial route again past a pin without access (DRT-1231),
-which stopped P14's ECO twice.
+- The lane tile is signed off. R1 rebuilt it by make in 72 minutes and
+  signed it off under the release bars in 15: SIGNOFF PASS, 30 checks
+  passing, `rebuilt` 4 of 4 on the committed views, every figure equal to
+  T23's (`runs/release_xlu_tile.txt`). Setup is +2.7 ps at SS, hold
+  +5.8 ps at FF, port skew 29.3 ps against 44.45 ps, clock-pin slew
+  44.0 ps at TT, static IR drop 0.51%, DRC and LVS clean.
+- The top is not signed off. R1's top reached its final stage at
+  -111.1 ps after extraction (hold -23.2 ps), with no overflow after its
+  global route and no marker after its detailed route (84 minutes, 40.3 GB).
+  Its ECO's partial route stopped twice on a pin without access (DRT-1231)
+  and was run again each time past it, so R1's top ECO, sign-off, hand-off
+  views and flat checks were still running when this was written.
+- The top's best signed-off figures stand in two earlier runs with T23.
+  P13 (runs/index.rst 3.38, `runs/signoff_xlu_top.txt`) has the best
+  timing: setup -39.3 ps at SS, hold passes, flat insertion 499.0 to
+  578.2 ps at SS with 79.2 ps of skew; it fails IR (3.40%), 14 M6.W.3 DRC
+  markers and clock-pin slew on 107 pins. P15 (runs/index.rst 3.42,
+  `runs/signoff_xlu_top_p15.txt`, built by make from `80182dd`) passes IR
+  (1.88% VDD, 2.00% VSS), DRC in the deck's windows and LVS, with one
+  clock pin over the slew limit; it misses setup by 87.5 ps, port skew by
+  11 ps on two registers, and has 57 spacing markers beside the wide clock
+  feed. `signoff/pending` describes P15.
+- From commit `e3b61a5` (after the release) the top's ECO takes delay
+  stages of the tree off register groups whose launched paths miss setup
+  (`flow/xlu_top/eco_skew.tcl`): on P16's final database, without routing,
+  -110.9 to -94.7 ps. It has not yet run in a routed ECO.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
@@ -130,10 +112,11 @@ register stages) and the delay-oriented mapping at SS.
   back to a new global route (runs/index.rst 3.39 and 3.40). Its hand-off
   abstract and timing models are committed in `views/` and the sign-off's
   `rebuilt` check passes on them (4 of 4).
-- Top ECO. The partial route now runs again past a pin without access
+- Top ECO. The partial route runs again past a pin without access
   (DRT-1231), with the wires of that cell's and its neighbours' nets
-  destroyed. On P14's database the first retry started as intended but was
-  stopped before its end; P15's ECO routed clean without needing it.
+  destroyed and a wider halo at each of three retries. R1's ECO needed two
+  retries, about 30 minutes each (runs/index.rst 3.43); destroying the
+  neighbours' wires ahead of the first attempt is the next step.
 - Top timing. Best: -39.3 ps at SS (P13). Latest: -87.5 ps (P15), column
   3's outcome registers into their tiles' control pins. Three attempts
   have missed it: the decode register at the strip's north end (P12),
@@ -145,7 +128,10 @@ register stages) and the delay-oriented mapping at SS.
   run at 0.84 ps/um, and the own registers' routed tree came out 26 ps
   later than balanced on average in P15 (60 ps for some groups), which
   moves the port budgets' reference. P16, with the non-leaf clock nets on
-  M6 and M7, kept that drift (runs/index.rst 3.42).
+  M6 and M7, kept that drift (runs/index.rst 3.42), and R1's final stage
+  reads -111.1 ps on the same two paths. A fourth attempt, the ECO's
+  removal of delay stages from late register groups, is committed
+  (`e3b61a5`) and not yet run in a routed ECO.
 - Flat timing and insertion. T23 with P13: setup -65.5 ps at SS, insertion
   and skew met. T23 with P15: setup -157.3 ps, insertion 597.7 ps and skew
   101.4 ps at SS, both over their limits. The sign-off's faults check
@@ -162,12 +148,14 @@ register stages) and the delay-oriented mapping at SS.
   traffic after an APB reset ahead of the next APB write, and waves at and
   near each combiner's identity. `signoff run --only bench,coverage,mutants`
   passes at both levels with no survivor listed.
-- `make signoff` from a clean checkout has not finished once; P13 was built
-  on T21's views up to its ECO with make's `-o` on later stages, and P14 was
-  built end to end by make in one build folder on a copy of T23 (runs/index.rst
-  3.38 and 3.41).
-- Hand-off. The tile's views are committed; the top's wait for a signed-off
-  top, and release 1.0 has not been cut.
+- Release. R1 is the first `make signoff` from a clean clone. Its tile
+  ends with SIGNOFF PASS under the release bars; its top had not finished
+  its ECO when this was written, so the top's release verdict, its
+  committed views and the release's flat figures are still to come
+  (doc/release.rst).
+- Routing rule check at the top's clock feed (P15): the check holds nets
+  with a non-default rule to the LEF's spacing, which for a wire of three
+  times M6's width is 72 nm, while the router left 64 nm beside it.
 
 ## Tools
 
@@ -204,6 +192,16 @@ level from its final database, `handoff-views` copies the abstracts and
 timing views into `views/`, and `handoff-notes` prints their sizes and
 SHA-256.
 `make check-scan`, `check-reset` and `check-floorplan` run the project's
-own checks on the final netlists, and `scripts/flat_timing.py` the flat
-timing. Every stage reruns only when the content of its inputs changes.
+own checks on the final netlists, and `scripts/flat_timing.py` and
+`scripts/clock_insertion.py` the flat timing and the insertion report.
+
+`make signoff` rebuilds every result from the committed files: both
+levels, their hand-off views, the sign-off of the tile and then of the
+top (with `SIGNOFF_FLAGS=--release` under the release bars), the
+project's checks, the flat timing and the insertion report. Every step
+runs even after one that failed, and the target then fails naming each.
+`scripts/build_times.py` prints each stage's time and peak memory and
+each level's wall-clock time. The top's detailed route took 40.3 GB at its
+peak in R1, so nothing else should run beside it on a 47 GB machine.
+Every stage reruns only when the content of its inputs changes.
 `build/` holds all results and is not committed.
