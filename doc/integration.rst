@@ -30,7 +30,10 @@ T23. P13 has the best timing, and its figures are quoted for timing, pins,
 clocks and scan. P15 carries the current grid and clock trunk, and its
 figures are quoted for the supply and the open items (Tamarack-XLU run
 records, sections 3.38, 3.40 and 3.42). Flat figures come from T23 with P13.
-The open items are listed in section 13.
+The open items are listed in section 13. Release 1.0 (commit ``a13e56d``,
+run R1 from a clean clone) rebuilt the tile identically to T23 and signed
+it off under the release bars; its top had not finished when these notes
+were written (Tamarack-XLU release notes).
 
 2 Clocks
 ========
@@ -560,6 +563,7 @@ because T23 is signed off.
      - T23 with P15 at SS: 496.3 to 597.7 ps against 590 ps, skew 101.4 ps
        against 100 ps. T23 with P13 passes (section 2.2).
 
-The top as a whole is not signed off, ``make signoff`` has not yet finished
-from a clean checkout, and the top's hand-off views wait for a signed-off
-top.
+The top as a whole is not signed off. ``make signoff`` from a clean clone
+(release run R1) has finished and passed for the tile; its top was still
+in its ECO when these notes were written, and the top's hand-off views are
+built from R1's final database once it ends.
