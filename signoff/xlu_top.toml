@@ -105,6 +105,21 @@ from   = ["u_config_apb.payload_enable", "u_config_apb.payload_clear"]
 reason = "the transfer's payload, held in the APB domain while the request is open and taken in the core domain only on the synchronized request (Tamarack-XLU interface specification, section 6.2)"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models at SS, TT and FF that the compute unit
+# reads, committed in views/ as make handoff-top builds them from the final
+# database (flow/handoff.mk); those committed are release run R1's
+[[rebuilt]]
+committed = "views/xlu_top.lef"
+built     = "build/xlu_top/handoff/xlu_top.lef"
+
+[[rebuilt]]
+committed = "views/xlu_top_*.lib"
+built     = "build/xlu_top/handoff/xlu_top_*.lib"
+
+# ----------------------------------------------------------------------------
 # Faults for the project's own checks
 # ----------------------------------------------------------------------------
 
