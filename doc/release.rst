@@ -30,9 +30,9 @@ routing, and the top's tree waits for the tile's routed views.
    ================================  ==============  ===================================
    tile, RTL to hand-off views       72.0 min        8.6 GB (ECO)
    tile, sign-off (release bars)     14.9 min
-   top, RTL to final stage           about 149 min   40.3 GB (detailed route, 84 min)
-   top, ECO                          still running   25 GB
-   top, sign-off (release bars)      not yet run
+   top, RTL to final stage           164 min         40.3 GB (detailed route, 84 min)
+   top, ECO and GDS                  185 min         25 GB (three partial routes)
+   top, sign-off (release bars)      46 min
    ================================  ==============  ===================================
 
 2 Verdicts
@@ -45,7 +45,9 @@ routing, and the top's tree waits for the tile's routed views.
    =========  =======================================================  ====================================
    xlu_tile   SIGNOFF PASS: 30 passed; not applicable: frozen,         ``runs/release_xlu_tile.txt``
               macros, antenna, levels
-   xlu_top    not yet judged: R1's top was still in its ECO            run records, section 3.43
+   xlu_top    SIGNOFF FAIL: 26 passed; failed: routing, slack,         ``runs/release_xlu_top.txt``
+              clocks, faults, record; not applicable: frozen,
+              antenna, rebuilt
    =========  =======================================================  ====================================
 
 The tile's release run passes every check that has something to judge,
@@ -55,9 +57,36 @@ built in R1 equal the committed ones), ``slack`` (30 of 30), ``drc``,
 ``record``, whose figures equal those of T23 (setup +2.681 ps and hold
 +5.807 ps).
 
-The top is not signed off. Its last full sign-offs are those of P13 and
-P15 with tile T23 (run records, sections 3.38 and 3.42), whose open items
-stand in the sign-off pending list (section 4).
+The top is not signed off. Under the release bars it passes lock, size,
+placement, structure, design, crossings, equiv, grid, bench, coverage,
+macros, power, parasitics, gatesim, electrical, corners, rtl, ir, lvs,
+exceptions, constrained, sdc, mutants, drc (no judged marker in the deck's
+423 windows), levels and goals. It fails:
+
+* ``slack``: setup -60.9 ps at SS in function, from column 3's row 3
+  outcome register into tile 15's control pins, 190 of 27,044 endpoints
+  and -2.97 ns in all; +104.6 ps at TT and +161.1 ps at FF; shift +694.0,
+  +755.5 and +789.3 ps; hold +13.6, +11.4 and +8.2 ps at SS, TT and FF in
+  both modes;
+* ``routing``: 56 M6 and 4 M7 spacing markers of the rule check beside the
+  wide clock feed and trunk, where the check holds nets with a
+  non-default rule to the LEF's spacing;
+* ``clocks``: one clock pin at 96.8 ps of slew at TT against 60 ps
+  (``g_column[1].u_ctl.ctl_valid``); port skew now passes;
+* ``faults``: the flat checks fail on the good pair (R1's tile with R1's
+  top, function at SS: setup -110.6 ps, hold -11.6 ps, insertion 595.6 ps
+  against 590 ps, skew 92.2 ps), so the faults of the two flat checks
+  cannot be shown as the only cause of a failure;
+* ``record``: setup moved from P15's recorded -87.5 ps to -60.9 ps; the
+  record now holds R1's figures;
+
+and ``rebuilt`` had nothing to judge, since the top's views were committed
+from R1 after the release commit (section 5).
+
+The ECO's partial route of R1's top held 898 markers of the router's own
+count at its end (run records, section 3.43); the sign-off's routing
+check, which reads its own windows of the die, found only the spacing
+markers above, and ``lvs`` passes.
 
 3 Figures against the targets
 =============================
@@ -72,10 +101,10 @@ stand in the sign-off pending list (section 4).
    tile clock            230 ps, 40 ps spread       latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps      R1 (T23)
    tile IR drop          at most 0.75%              0.51%                                                  R1 (T23)
    tile die area         at most 9,350 um2          9,239 um2                                              R1 (T23)
-   top setup, SS         889 ps period, 5% derate   -111.1 ps at R1's final stage; best sign-off -39.3     R1, P13
-   top hold              no violation               passes at every corner in P13 and P15                  P13, P15
-   top IR drop           at most 2.25%              1.88% VDD, 2.00% VSS                                   P15
-   top die area          at most 208,700 um2        206,620 um2                                            P13, P15
+   top setup, SS         889 ps period, 5% derate   -60.9 ps (TT +104.6, FF +161.1); best -39.3 (P13)      R1
+   top hold              no violation               +13.6 / +11.4 / +8.2 ps at SS / TT / FF                R1
+   top IR drop           at most 2.25%              passes (figure in runs/release_xlu_top.txt)            R1
+   top die area          at most 208,700 um2        206,620 um2                                            R1
    flat insertion, SS    at most 590 ps, 100 skew   499.0 to 578.2 ps, skew 79.2 ps                        T23+P13
    flat setup, SS        no violation               -65.5 ps                                               T23+P13
    latencies             8, 17, 17 cycles           permute 8, scan 16, reduction 11                       R1 bench
@@ -84,31 +113,76 @@ stand in the sign-off pending list (section 4).
 4 Open items
 ============
 
-Each open item is a row of the sign-off pending list, which names its run.
+Each open item is a row of the sign-off pending list, which quotes R1.
 
 .. table:: Table 4.1 Open items
 
-   ===================  ===========================================================================
-   Pending row          Open
-   ===================  ===========================================================================
-   ``xlu_top:slack``    setup -87.5 ps at SS (P15), -39.3 ps at best (P13); R1's final stage
-                        -111.1 ps, column 3's ``leave_q`` into tile 15 and ``opnd_data`` into
-                        row 3
-   ``xlu_top:routing``  56 M6 and one M7 spacing markers beside the wide clock feed (P15)
-   ``xlu_top:clocks``   port skew 55.5 ps on two registers, one clock pin at 97 ps (P15)
-   ``xlu_top:faults``   the flat checks fail on the good pair, so their faults cannot be shown
-   ``flat_timing``      flat setup -65.5 ps at SS (T23 with P13)
-   ``clock_insertion``  597.7 ps and 101.4 ps of skew at SS on T23 with P15; P13 passes
-   ===================  ===========================================================================
+   =====================  =========================================================================
+   Pending row            Open
+   =====================  =========================================================================
+   ``xlu_top:slack``      setup -60.9 ps at SS, column 3's outcome registers into tile 15's
+                          control pins, then the operand wires into row 3; P13 reached -39.3 ps
+   ``xlu_top:routing``    56 M6 and 4 M7 spacing markers beside the wide clock feed and trunk
+   ``xlu_top:clocks``     one clock pin at 96.8 ps of slew at TT against 60 ps
+   ``xlu_top:faults``     the flat checks fail on the good pair, so their faults cannot be shown
+   ``flat_timing``        flat setup -110.6 ps and hold -11.6 ps at SS on R1 (-65.5 ps on T23
+                          with P13)
+   ``clock_insertion``    flat insertion 595.6 ps at SS on R1 against 590 ps (skew 92.2 ps met);
+                          T23 with P13 passes
+   =====================  =========================================================================
 
-Beyond the rows: R1's top ECO, sign-off, hand-off views and flat checks
-had not finished when these notes were written, so the top's views are not
-yet committed and ``make signoff`` has finished for the tile only.
+The top's ECO in R1 needed two retries of its partial route past pins
+without access (DRT-1231), and the router's own count ended at 898 markers
+(run records, section 3.43). The sign-off's rule check of the routing and
+its LVS, which read the final layout, found only the spacing markers of
+``xlu_top:routing``.
 
 5 Hand-off files
 ================
 
-The tile's abstract and its timing models at SS, TT and FF are committed
-in ``views/``, and R1 rebuilt them identically. The sizes and SHA-256 sums
-of the files that are built but not committed (``make handoff-notes``)
-follow once R1's top has finished.
+The abstracts and timing models of both levels are committed in
+``views/`` with their generator on each first line: the tile's from T23,
+which R1 rebuilt identically (``rebuilt`` 4 of 4 in the tile's release
+run), and the top's from R1's final database (``rebuilt`` 4 of 4 on R1's
+build, in a run of that check alone). The top's abstract has 4,463 signal
+pins (293 on M6, 4,170 on M7), VDD and VSS on M8 (176 shapes each) and M9
+(43 each), and blockages on M1 to M9. The files that R1 built and that are
+not committed are given in Table 5.1, as ``make handoff-notes`` printed
+them. ASAP7 has one extraction model, so each level's one SPEF serves SS,
+TT and FF.
+
+.. table:: Table 5.1 Hand-off files built by R1 and not committed
+
+   ===============================  ===========  ================================================================
+   File                             Bytes        SHA-256
+   ===============================  ===========  ================================================================
+   ``xlu_tile.gds``                 50,463,372   043120b760faf3d498fd8ba72107b7c47a9c8d5ea856098b53ffc8352df409c9
+   ``xlu_tile.odb``                 73,241,463   185f4a356527227e6bad2d4c7415eb535a04e21c5a1ffe5d93076202e12cc46f
+   ``xlu_tile.spef``                62,835,903   2de1c494b3ede23206c1ef4859d260c61ee5d7f11b882eb0cda05072961661b7
+   ``xlu_tile.v``                   6,582,325    210f519e727fc00cac1674f1bd70591f355f9a46b49796f73d4722731263f658
+   ``xlu_tile_func.sdc``            1,131,082    65c8b9843e29abf3ab3ee01c8e2e4f1664e24cb8ea7670aee2db98c4e616c802
+   ``xlu_tile_shift.sdc``           1,063,809    895999ac400ac4deb52a4df9a799927397a1d0651b2b9e889f94b50714c46480
+   ``xlu_top.gds``                  154,144,070  5dff353899dab84e0973f69b4861e4c07d5eae76d77165be80954d33aed0b263
+   ``xlu_top.odb``                  176,752,139  5d999df279e63c1b6ab536ce22272180a824e6db5f8eea953d5507976f7de21d
+   ``xlu_top.spef``                 105,041,829  b57b565fbee42fc3ad911ff55750c4c7d43378abbeb91d349661d5817e871674
+   ``xlu_top.v``                    13,924,130   f30c2b2bd6a25bc795cf4a75599c669c2935f195f624d6ec20519f4d129aa17f
+   ``xlu_top_func.sdc``             1,988,665    8ad4075349c9721c576eeb6b4897464fdc42e5325b5b3070023b8e0b1a07dab4
+   ``xlu_top_shift.sdc``            1,958,051    e14d47373f26987516a73d912e5f9c7673794e71269c55e5eb02df7a8deaa96a
+   ===============================  ===========  ================================================================
+
+The committed views are given in Table 5.2.
+
+.. table:: Table 5.2 Committed views
+
+   ===========================  ==========  ====================
+   File                         Bytes       Built from
+   ===========================  ==========  ====================
+   ``views/xlu_tile.lef``       414,639     T23, rebuilt by R1
+   ``views/xlu_tile_ss.lib``    2,233,551   T23, rebuilt by R1
+   ``views/xlu_tile_tt.lib``    2,231,025   T23, rebuilt by R1
+   ``views/xlu_tile_ff.lib``    2,228,554   T23, rebuilt by R1
+   ``views/xlu_top.lef``        722,589     R1
+   ``views/xlu_top_ss.lib``     3,664,966   R1
+   ``views/xlu_top_tt.lib``     3,656,806   R1
+   ``views/xlu_top_ff.lib``     3,653,071   R1
+   ===========================  ==========  ====================
