@@ -34,13 +34,20 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   T23's (`runs/release_xlu_tile.txt`). Setup is +2.7 ps at SS, hold
   +5.8 ps at FF, port skew 29.3 ps against 44.45 ps, clock-pin slew
   44.0 ps at TT, static IR drop 0.51%, DRC and LVS clean.
-- The top is not signed off. R1's top reached its final stage at
-  -111.1 ps after extraction (hold -23.2 ps), with no overflow after its
-  global route and no marker after its detailed route (84 minutes, 40.3 GB).
-  Its ECO's partial route stopped twice on a pin without access (DRT-1231)
-  and was run again each time past it, so R1's top ECO, sign-off, hand-off
-  views and flat checks were still running when this was written.
-- The top's best signed-off figures stand in two earlier runs with T23.
+- The top is not signed off. R1's top, built by make in 347 minutes
+  beside the tile, ends with SIGNOFF FAIL under the release bars: 26
+  checks pass (IR 1.88% VDD and 2.00% VSS, DRC in the deck's 423 windows,
+  LVS, port skew, bench, coverage, mutants, levels and goals among them);
+  routing (56 M6 and 4 M7 spacing markers beside the wide clock feed),
+  slack (setup -60.9 ps at SS, column 3's outcome registers into tile 15;
+  hold passes at every corner), clocks (one clock pin at 96.8 ps of slew),
+  faults (the flat checks fail on the good pair: setup -110.6 ps, hold
+  -11.6 ps, insertion 595.6 ps at SS) and record fail
+  (`runs/release_xlu_top.txt`). Its ECO's partial route needed two
+  retries past pins without access and ended with 898 markers of the
+  router's own count, none of which the sign-off's routing check or LVS
+  found in the final layout. The top's views are committed from R1.
+- Earlier full sign-offs of the top with T23:
   P13 (runs/index.rst 3.38, `runs/signoff_xlu_top.txt`) has the best
   timing: setup -39.3 ps at SS, hold passes, flat insertion 499.0 to
   578.2 ps at SS with 79.2 ps of skew; it fails IR (3.40%), 14 M6.W.3 DRC
@@ -49,7 +56,7 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   (1.88% VDD, 2.00% VSS), DRC in the deck's windows and LVS, with one
   clock pin over the slew limit; it misses setup by 87.5 ps, port skew by
   11 ps on two registers, and has 57 spacing markers beside the wide clock
-  feed. `signoff/pending` describes P15.
+  feed. `signoff/pending` and `runs/signoff.csv` now follow R1.
 - From commit `e3b61a5` (after the release) the top's ECO takes delay
   stages of the tree off register groups whose launched paths miss setup
   (`flow/xlu_top/eco_skew.tcl`): on P16's final database, without routing,
@@ -60,12 +67,12 @@ The RTL was frozen at commit `d8e6eff` and changed four times since, at
 top's runs (specification section 13).
 
 The targets against the measured figures are given below. Tile figures come
-from run T23 and its sign-off run (runs/index.rst 3.40); top figures
-from runs P13 and P15 and their sign-off runs with T23
-(`runs/signoff_xlu_top.txt`, `runs/signoff_xlu_top_p15.txt`, runs/index.rst
-3.38 and 3.42); flat figures from `scripts/flat_timing.py` on T23 with P13
-(`runs/flat_timing.txt`) and from the sign-off's faults run on T23 with
-P15.
+from the release run R1, which rebuilt T23 identically (runs/index.rst 3.40
+and 3.43); top figures from R1's release sign-off (`runs/release_xlu_top.txt`)
+and, where better, from P13 and P15 with T23 (`runs/signoff_xlu_top.txt`,
+`runs/signoff_xlu_top_p15.txt`); flat figures from the sign-off's faults run
+on R1 and from `scripts/flat_timing.py` on T23 with P13
+(`runs/flat_timing.txt`). Release commit `a13e56d`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -73,11 +80,11 @@ P15.
 | Hold, tile | no violation | +27.4 ps SS, +16.1 ps TT, +5.8 ps FF, the same in shift | T23 sign-off | met |
 | Shift, tile | 100 MHz | setup +915 ps at SS, hold as in function | T23 sign-off | met |
 | Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | met |
-| Top clock | clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps | P15: one pin at 97 ps, port skew 55.5 ps on 2 of 1,239 port registers; P13: 107 pins up to 153.8 ps, port skew passes | P13, P15 sign-off | open |
-| Core clock, top | 889 ps at SS | best: setup -39.3 ps at SS (22 of 27,044 endpoints, TNS -0.33 ns), `opnd_tag` into column 3's outcome registers (P13); latest: -87.5 ps (191 endpoints, TNS -2.92 ns), column 3's outcome registers into their tiles (P15) | P13, P15 sign-off | open |
-| Hold, top | no violation | passes at SS, TT and FF in both modes (P15: +17.7, +13.8, +10.5 ps) | P13, P15 sign-off | met |
-| Flat timing | no violation | func SS setup -65.5 ps (TNS -6.6 ns), hold +25.3 ps; FF setup +115.5 ps, hold +5.8 ps; shift passes (T23 with P13, sign-off parasitics); T23 with P15, func SS only: setup -157.3 ps, hold -4.5 ps | T23 with P13, P15 | open at SS |
-| Clock insertion | at most 590 ps, skew 100 ps | every `clk` register at 499.0 to 578.2 ps at SS with the derate, skew 79.2 ps; FF 300.2 to 380.9 ps, skew 80.8 ps (T23 with P13, `runs/clock_insertion.txt`); T23 with P15: 496.3 to 597.7 ps at SS, skew 101.4 ps | T23 with P13, P15 | met on P13, missed on P15 |
+| Top clock | clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps | R1: one pin at 96.8 ps, port skew passes; P15: one pin at 97 ps, port skew 55.5 ps; P13: 107 pins up to 153.8 ps | R1 release sign-off | open (slew) |
+| Core clock, top | 889 ps at SS | R1: setup -60.9 ps at SS (190 of 27,044 endpoints, TNS -2.97 ns), column 3's outcome registers into tile 15; +104.6 ps TT, +161.1 ps FF; shift +694.0 ps SS; best: -39.3 ps (P13) | R1 release sign-off, P13 | open |
+| Hold, top | no violation | +13.6 ps SS, +11.4 ps TT, +8.2 ps FF in both modes | R1 release sign-off | met |
+| Flat timing | no violation | R1, func SS: setup -110.6 ps, hold -11.6 ps (sign-off faults run); T23 with P13: func SS setup -65.5 ps, hold +25.3 ps; FF setup +115.5 ps, hold +5.8 ps; shift passes | R1, T23 with P13 | open |
+| Clock insertion | at most 590 ps, skew 100 ps | R1: 503.4 to 595.6 ps at SS with the derate, skew 92.2 ps (sign-off faults run); T23 with P13: 499.0 to 578.2 ps, skew 79.2 ps; FF 300.2 to 380.9 ps, skew 80.8 ps (`runs/clock_insertion.txt`) | R1, T23 with P13 | missed on R1 by 5.6 ps, met on P13 |
 | Top congestion | no overflow before detailed routing | P13: none (M6 37.8%, M7 45.6%), detailed route without markers after seven passes; P14, P15, P16: none (M6 37.7 to 38.0%, M7 45.5 to 46.5%); P15 without markers after eight passes | P13 to P16 | met |
 | Throughput | 1 wave per cycle | `bench_results_per_cycle` 1.0 | sign-off bench | met |
 | Permute latency | at most 8 | 8 | sign-off bench | met |
@@ -90,9 +97,9 @@ P15.
 | Tile die area | at most 9,350 um2 | 9,239 um2, cell area 5,180 um2 | T23 sign-off | met |
 | Top die area | at most 208,700 um2 | 462.4 by 446.9 um (206,620 um2) | P13 sign-off | met |
 | Channels | at most 12 um | 11.88 um | P10 | met |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV, T23); top 1.88% on VDD, 2.00% on VSS (14.0 mV at tile 8, P15; P13's grid 3.40%) | T23, P15 sign-off | met |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV); top 1.88% on VDD, 2.00% on VSS (14.0 mV at tile 8) | R1 release sign-off | met |
 | Power at TT | | tile 11.30 mW (T23); top 218.9 mW with its tiles (P15) | sign-off | |
-| DRC, LVS | clean | tile clean in the deck's windows and LVS clean (T23); top clean in the deck's 423 windows and LVS clean (P15), with 56 M6 and one M7 spacing markers of the routing check beside the wide clock feed | sign-off | tile met, top open (routing) |
+| DRC, LVS | clean | tile clean in the deck's windows and LVS clean; top clean in the deck's 423 windows and LVS clean, with 56 M6 and 4 M7 spacing markers of the routing check beside the wide clock feed | R1 release sign-off | tile met, top open (routing) |
 | Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,328 or 4,329 and one of 52; every chain shifts on the final netlists of T23 and P13 | `runs/checks_final.txt` | met |
 | Four-state reset | no unknown control output | passes on the synthesized netlists of this RTL | CI | met |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, CI | met |
@@ -148,11 +155,10 @@ register stages) and the delay-oriented mapping at SS.
   traffic after an APB reset ahead of the next APB write, and waves at and
   near each combiner's identity. `signoff run --only bench,coverage,mutants`
   passes at both levels with no survivor listed.
-- Release. R1 is the first `make signoff` from a clean clone. Its tile
-  ends with SIGNOFF PASS under the release bars; its top had not finished
-  its ECO when this was written, so the top's release verdict, its
-  committed views and the release's flat figures are still to come
-  (doc/release.rst).
+- Release. R1 is the first `make signoff` from a clean clone
+  (doc/release.rst): the tile passes under the release bars, the top fails
+  on the items above. Release 1.0 is cut at `a13e56d` with those items
+  open.
 - Routing rule check at the top's clock feed (P15): the check holds nets
   with a non-default rule to the LEF's spacing, which for a wire of three
   times M6's width is 72 nm, while the router left 64 nm beside it.
