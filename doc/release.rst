@@ -17,7 +17,11 @@ running on the machine (15 cores, 47 GB). The run builds both levels from
 the committed files, writes the hand-off views ahead of each level's
 sign-off, signs off the tile and then the top under the release bars, and
 runs the project's checks, the flat timing and the insertion report on the
-final netlists (Tamarack-XLU run records, section 3.43).
+final netlists (Tamarack-XLU run records, section 3.43). The stage times are
+in ``runs/release_times.txt`` (``scripts/build_times.py``). The run ended
+after 420.8 minutes with three failed steps, the top's sign-off, the flat
+timing and the insertion report; the project's checks passed
+(``runs/checks_release.txt``).
 
 The time of each level is given in Table 1.1. The levels overlap: the
 top's synthesis, floorplan and placement run beside the tile's tree and
@@ -32,7 +36,10 @@ routing, and the top's tree waits for the tile's routed views.
    tile, sign-off (release bars)     14.9 min
    top, RTL to final stage           164 min         40.3 GB (detailed route, 84 min)
    top, ECO and GDS                  185 min         25 GB (three partial routes)
-   top, sign-off (release bars)      46 min
+   top built (from the run's start)  347.6 min
+   top, sign-off (release bars)      46.8 min
+   hand-off, checks, flat timing     26.4 min
+   whole run                         420.8 min
    ================================  ==============  ===================================
 
 2 Verdicts
@@ -105,8 +112,9 @@ markers above, and ``lvs`` passes.
    top hold              no violation               +13.6 / +11.4 / +8.2 ps at SS / TT / FF                R1
    top IR drop           at most 2.25%              passes (figure in runs/release_xlu_top.txt)            R1
    top die area          at most 208,700 um2        206,620 um2                                            R1
-   flat insertion, SS    at most 590 ps, 100 skew   499.0 to 578.2 ps, skew 79.2 ps                        T23+P13
-   flat setup, SS        no violation               -65.5 ps                                               T23+P13
+   flat insertion, SS    at most 590 ps, 100 skew   503.4 to 595.6 ps, skew 92.2 ps (T23+P13: 578.2)       R1
+   flat insertion, FF    reported                   301.4 to 381.4 ps, skew 80.0 ps                        R1
+   flat setup, SS        no violation               -110.6 ps, hold -11.6 ps (T23+P13: -65.5 ps)           R1
    latencies             8, 17, 17 cycles           permute 8, scan 16, reduction 11                       R1 bench
    ====================  =========================  ====================================================  ========
 

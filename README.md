@@ -156,9 +156,12 @@ register stages) and the delay-oriented mapping at SS.
   near each combiner's identity. `signoff run --only bench,coverage,mutants`
   passes at both levels with no survivor listed.
 - Release. R1 is the first `make signoff` from a clean clone
-  (doc/release.rst): the tile passes under the release bars, the top fails
-  on the items above. Release 1.0 is cut at `a13e56d` with those items
-  open.
+  (doc/release.rst): 420.8 minutes in all (`runs/release_times.txt`); the
+  tile passes under the release bars, the project's checks pass
+  (`runs/checks_release.txt`), and the top's sign-off, the flat timing
+  (`runs/flat_timing_release.txt`) and the insertion report
+  (`runs/clock_insertion_release.txt`) fail on the items above. Release
+  1.0 is cut at `a13e56d` with those items open.
 - Routing rule check at the top's clock feed (P15): the check holds nets
   with a non-default rule to the LEF's spacing, which for a wire of three
   times M6's width is 72 nm, while the router left 64 nm beside it.
