@@ -32,8 +32,11 @@ figures are quoted for the supply and the open items (Tamarack-XLU run
 records, sections 3.38, 3.40 and 3.42). Flat figures come from T23 with P13.
 The open items are listed in section 13. Release 1.0 (commit ``a13e56d``,
 run R1 from a clean clone) rebuilt the tile identically to T23 and signed
-it off under the release bars; its top had not finished when these notes
-were written (Tamarack-XLU release notes).
+it off under the release bars. R1's top fails its release sign-off on
+setup (-60.9 ps at SS), one clock pin's slew, the routing check's spacing
+markers beside the clock feed and the flat checks, and passes IR (1.88%
+and 2.00%), DRC, LVS and port skew; its abstract and timing models are the
+committed hand-off views of the top (Tamarack-XLU release notes).
 
 2 Clocks
 ========
@@ -564,6 +567,8 @@ because T23 is signed off.
        against 100 ps. T23 with P13 passes (section 2.2).
 
 The top as a whole is not signed off. ``make signoff`` from a clean clone
-(release run R1) has finished and passed for the tile; its top was still
-in its ECO when these notes were written, and the top's hand-off views are
-built from R1's final database once it ends.
+(release run R1) took 420.8 minutes; it passed for the tile and for the
+project's checks, and failed the top's sign-off, the flat timing and the
+insertion report on the rows above. The top's hand-off views are committed
+from R1's final database. The rows above still quote P15 where R1 has not
+been read into this table; the sign-off pending list itself quotes R1.
