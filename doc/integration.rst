@@ -533,8 +533,8 @@ been written and checked on a floorplan database of the top only.
 
 The items still open are the rows of the sign-off pending list
 (``signoff/pending``), each named by its row, and are given in Table 13.1.
-Every row belongs to the top or to the flat checks and quotes run P15 with
-tile T23, with P13's figure where it is better. The tile has no open row,
+Every row belongs to the top or to the flat checks and quotes the release
+run R1, with P13's figure where it is better. The tile has no open row,
 because T23 is signed off.
 
 .. list-table:: Table 13.1 Open items
@@ -544,31 +544,29 @@ because T23 is signed off.
    * - Pending row
      - Open
    * - ``xlu_top:slack``
-     - Setup -87.5 ps at SS in function (191 of 27,044 endpoints, TNS
-       -2.92 ns), column 3's row outcome registers into the control pins of
-       tiles 7, 3 and 11. Hold passes at every corner. P13 reached -39.3 ps.
+     - Setup -60.9 ps at SS in function (190 of 27,044 endpoints, TNS
+       -2.97 ns), column 3's row outcome registers into tile 15's control
+       pins (release run R1). Hold passes at every corner. P13 reached
+       -39.3 ps.
    * - ``xlu_top:routing``
-     - 56 M6 and one M7 spacing markers in sign-off's rule check between
-       signal wires and the wide clock feed along y = 224 um, where the
-       router counts none.
+     - 56 M6 and 4 M7 spacing markers in sign-off's rule check between
+       signal wires and the wide clock feed and trunk, where the router
+       counts none (R1).
    * - ``xlu_top:clocks``
-     - Port skew 55.5 ps at SS against 44.45 ps on two of column 3's
-       outcome registers, and clock-pin slew 97 ps at TT against 60 ps on
-       one pin (P13: 107 pins up to 153.8 ps).
+     - Clock-pin slew 96.8 ps at TT against 60 ps on one pin; port skew
+       passes (R1).
    * - ``xlu_top:faults``
      - The flat timing and insertion checks fail on the good pair, so their
        faults cannot be shown to be the only cause of a failure.
    * - ``flat_timing``
-     - T23 with P13, function at SS: setup -65.5 ps (TNS -6.6 ns) and hold
-       +25.3 ps; at FF setup +115.5 ps and hold +5.8 ps; shift passes. T23
-       with P15 at SS: setup -157.3 ps, hold -4.5 ps.
+     - R1's pair, function at SS: setup -110.6 ps and hold -11.6 ps; shift
+       hold -10.4 ps at SS; FF passes. T23 with P13: setup -65.5 ps at SS.
    * - ``clock_insertion``
-     - T23 with P15 at SS: 496.3 to 597.7 ps against 590 ps, skew 101.4 ps
-       against 100 ps. T23 with P13 passes (section 2.2).
+     - R1's pair at SS: 503.4 to 595.6 ps against 590 ps, skew 92.2 ps.
+       T23 with P13 passes (section 2.2).
 
 The top as a whole is not signed off. ``make signoff`` from a clean clone
 (release run R1) took 420.8 minutes; it passed for the tile and for the
 project's checks, and failed the top's sign-off, the flat timing and the
 insertion report on the rows above. The top's hand-off views are committed
-from R1's final database. The rows above still quote P15 where R1 has not
-been read into this table; the sign-off pending list itself quotes R1.
+from R1's final database.
