@@ -31,7 +31,13 @@ set eco_trim_passes   2
 set eco_setup_buffering -skip_buffering
 set eco_incremental   1
 set eco_reroute_all   0
-set eco_neighbour_halo -1
+
+# The nets of cells beside each changed cell are routed again with the
+# repair's, so that a new neighbour cannot leave an untouched pin without
+# access (DRT-1231). Without them, release run R1's ECO stopped twice so
+# and spent two retries of about an hour each; the second, destroying the
+# wires of 512 nets at once, ended with 898 router markers.
+set eco_neighbour_halo 0.5
 
 # A partial route can stop on a pin without an access point (DRT-1231) on
 # a net that the repair did not touch, beside cells that it moved or added
@@ -42,8 +48,25 @@ set eco_neighbour_halo -1
 set eco_access_retries 3
 set eco_access_halo    2.0
 
+# Signal wires beside the wide clock trunk are routed again under keep-outs
+# that hold them to the LEF's wide-wire spacing (flow/xlu_top/trunk_keepout.tcl).
+source flow/xlu_top/trunk_keepout.tcl
+set eco_trunk_spacing 0.072
+
 rename detailed_route eco_detailed_route_once
 proc detailed_route {args} {
+  global changed_nets clock_trunk_layers eco_trunk_spacing
+  lassign [trunk_keepouts_add clock_trunk $clock_trunk_layers $eco_trunk_spacing] keepouts nets
+  foreach net $nets {
+    dict set changed_nets [$net getName] $net
+  }
+  puts "eco: [destroy_wires 1] more wires destroyed beside the clock trunk"
+  catch {eco_detailed_route_retried {*}$args} message options
+  trunk_keepouts_remove $keepouts
+  return -options $options $message
+}
+
+proc eco_detailed_route_retried {args} {
   global block eco_access_retries eco_access_halo
   for {set attempt 1} {1} {incr attempt} {
     set route_log ""
