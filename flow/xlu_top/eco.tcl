@@ -39,6 +39,36 @@ set eco_reroute_all   0
 # wires of 512 nets at once, ended with 898 router markers.
 set eco_neighbour_halo 0.5
 
+# The wide clock trunk is not among those neighbours: it is routed and
+# fixed ahead of the signal nets, and a trunk net routed again would come
+# back without the keep-outs below. The lists of changed nets are read
+# where the shared ECO sets them: changed_cells just before the neighbours
+# are added, neighbour_nets just after.
+proc eco_changed_mark {args} {
+  global changed_nets eco_changed_before
+  set eco_changed_before [dict create]
+  foreach name [dict keys $changed_nets] {
+    dict set eco_changed_before $name 1
+  }
+}
+proc eco_trunk_neighbours_drop {args} {
+  global changed_nets eco_changed_before neighbour_nets
+  set dropped 0
+  foreach name [dict keys $changed_nets] {
+    if {[dict exists $eco_changed_before $name]} {
+      continue
+    }
+    set rule [[dict get $changed_nets $name] getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      dict unset changed_nets $name
+      incr dropped
+    }
+  }
+  puts "eco: $dropped clock trunk nets kept out of the neighbours"
+}
+trace add variable changed_cells write eco_changed_mark
+trace add variable neighbour_nets write eco_trunk_neighbours_drop
+
 # A partial route can stop on a pin without an access point (DRT-1231) on
 # a net that the repair did not touch, beside cells that it moved or added
 # (P14's ECO stopped twice so on one flop's scan enable). The detailed route
