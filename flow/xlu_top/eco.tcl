@@ -78,21 +78,52 @@ trace add variable neighbour_nets write eco_trunk_neighbours_drop
 set eco_access_retries 3
 set eco_access_halo    2.0
 
-# Signal wires beside the wide clock trunk are routed again under keep-outs
-# that hold them to the LEF's wide-wire spacing (flow/xlu_top/trunk_keepout.tcl).
+# Signal wires beside the wide clock trunk can be routed again under
+# keep-outs that hold them to the LEF's wide-wire spacing
+# (flow/xlu_top/trunk_keepout.tcl). They stay off: in run P17 the router
+# read 86 spacing markers between the keep-outs and trunk wires at the
+# trunk's jogs (a keep-out's end 72 nm along and 14 nm across from a trunk
+# wire's end), ripped up clock_feed_1_out and its neighbours to clear them
+# and laid them again on M2 to M5, so that the tiles' clock pins arrived
+# 48 ps later at FF and hold into tiles 0 and 1 fell to -34.7 ps. The
+# trunk's shapes are compared before and after the route in any case.
 source flow/xlu_top/trunk_keepout.tcl
-set eco_trunk_spacing 0.072
+set eco_trunk_keepouts 0
+set eco_trunk_spacing  0.072
+
+proc trunk_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      dict set shapes [$net getName] [net_wire_boxes $net {M1 M2 M3 M4 M5 M6 M7 M8 M9}]
+    }
+  }
+  return $shapes
+}
 
 rename detailed_route eco_detailed_route_once
 proc detailed_route {args} {
-  global changed_nets clock_trunk_layers eco_trunk_spacing
-  lassign [trunk_keepouts_add clock_trunk $clock_trunk_layers $eco_trunk_spacing] keepouts nets
-  foreach net $nets {
-    dict set changed_nets [$net getName] $net
+  global changed_nets clock_trunk_layers eco_trunk_spacing eco_trunk_keepouts
+  set keepouts {}
+  if {$eco_trunk_keepouts} {
+    lassign [trunk_keepouts_add clock_trunk $clock_trunk_layers $eco_trunk_spacing] keepouts nets
+    foreach net $nets {
+      dict set changed_nets [$net getName] $net
+    }
+    puts "eco: [destroy_wires 1] more wires destroyed beside the clock trunk"
   }
-  puts "eco: [destroy_wires 1] more wires destroyed beside the clock trunk"
+  set before [trunk_shapes]
   catch {eco_detailed_route_retried {*}$args} message options
   trunk_keepouts_remove $keepouts
+  set after [trunk_shapes]
+  set moved {}
+  foreach name [dict keys $before] {
+    if {[dict get $before $name] ne [dict get $after $name]} {
+      lappend moved $name
+    }
+  }
+  puts "eco: [llength $moved] of [dict size $before] clock trunk nets routed again: $moved"
   return -options $options $message
 }
 
@@ -122,13 +153,18 @@ proc eco_detailed_route_retried {args} {
 # the tree where their captured paths have room (flow/xlu_top/eco_skew.tcl).
 # The edit is made as the repair's incremental global route opens, and
 # each gate or leaf that lost a stage is then taken as changed, so that its
-# nets are routed again with the repair's.
+# nets are routed again with the repair's. It stays off: in run P17 it took
+# seven stages off four gate copies on estimates of -16.8 to -34.4 ps for
+# the paths that they capture, and after routing those paths (the queue
+# head into the columns' settings copies) ended at -74.0 ps, against R1's
+# -60.9 ps without it.
+set eco_skew_enabled 0
 source flow/xlu_top/eco_skew.tcl
 rename global_route eco_global_route
 proc global_route {args} {
-  global before eco_skew_done
+  global before eco_skew_done eco_skew_enabled
   eco_global_route {*}$args
-  if {[lsearch -exact $args -start_incremental] >= 0 && ![info exists eco_skew_done]} {
+  if {$eco_skew_enabled && [lsearch -exact $args -start_incremental] >= 0 && ![info exists eco_skew_done]} {
     set eco_skew_done 1
     foreach name [early_launch_groups 1] {
       dict unset before $name
