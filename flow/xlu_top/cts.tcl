@@ -364,6 +364,7 @@ proc split_wide_buffers {span_um} {
   set split_span [ord::microns_to_dbu $span_um]
   set copies 0
   set centred 0
+  set dummies_removed 0
   set buffers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -391,9 +392,14 @@ proc split_wide_buffers {span_um} {
     # registers' mean arrival moved about 60 ps later than the tree stage
     # had balanced it.
     set sinks {}
+    set dummies {}
     set drives_buffer 0
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal]} {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+          continue
+        }
         lappend sinks $iterm
         if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
           set drives_buffer 1
@@ -402,6 +408,15 @@ proc split_wide_buffers {span_um} {
     }
     if {[llength $sinks] < 2 || $drives_buffer} {
       continue
+    }
+    # The builder's dummy loads balance its own H-tree, which a moved or cut
+    # leaf no longer follows; the balance below sets the groups' delays. In
+    # release run R1 one cut part held a register and a dummy load 108 um
+    # apart (clock_split_27), and the register's clock pin saw 96.8 ps of
+    # slew at TT; a dummy buffer also kept its leaf from being cut at all.
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+      incr dummies_removed
     }
     lassign [sink_box_centre $sinks] x y span
     if {$span <= $split_span} {
@@ -428,9 +443,9 @@ proc split_wide_buffers {span_um} {
       incr copies
     }
   }
-  return [list $copies $centred]
+  return [list $copies $centred $dummies_removed]
 }
-puts [format "clock buffer copies: %d, leaf buffers moved to their loads' middle: %d" \
+puts [format "clock buffer copies: %d, leaf buffers moved to their loads' middle: %d, dummy loads removed: %d" \
   {*}[split_wide_buffers $clock_split_span]]
 detailed_placement
 
