@@ -359,6 +359,23 @@ set_dont_use $dont_use_cells
 # loads at the builder's H-tree points or along the repaired wire
 # (clkbuf_3_4__f_clock_own_regs at x = 127.5 um with its 18 registers at
 # x = 1 to 24 um), and from repair buffers whose loads spread 87 and 136 um.
+# Parts of a leaf's loads, each spread no wider than the span or holding a
+# single load. The shared cut stops at eight parts, and in the trial of
+# this change one of eight parts still held column 0's and column 1's
+# ctl_valid registers 209 um apart (98.7 ps of slew at TT estimated).
+proc split_until_span {sinks span} {
+  set parts {}
+  foreach part [split_by_span $sinks $span] {
+    lassign [sink_box_centre $part] x y spread
+    if {$spread > $span && [llength $part] > 1 && [llength $part] < [llength $sinks]} {
+      lappend parts {*}[split_until_span $part $span]
+    } else {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
 proc split_wide_buffers {span_um} {
   set block [ord::get_db_block]
   set split_span [ord::microns_to_dbu $span_um]
@@ -424,7 +441,7 @@ proc split_wide_buffers {span_um} {
       incr centred
       continue
     }
-    set parts [split_by_span $sinks $split_span]
+    set parts [split_until_span $sinks $split_span]
     lassign [sink_box_centre [lindex $parts 0]] part_x part_y
     place_centred $inst $part_x $part_y
     foreach part [lrange $parts 1 end] {
