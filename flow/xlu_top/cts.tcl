@@ -359,11 +359,29 @@ set_dont_use $dont_use_cells
 # loads at the builder's H-tree points or along the repaired wire
 # (clkbuf_3_4__f_clock_own_regs at x = 127.5 um with its 18 registers at
 # x = 1 to 24 um), and from repair buffers whose loads spread 87 and 136 um.
+# Parts of a leaf's loads, each spread no wider than the span or holding a
+# single load. The shared cut stops at eight parts, and in the trial of
+# this change one of eight parts still held column 0's and column 1's
+# ctl_valid registers 209 um apart (98.7 ps of slew at TT estimated).
+proc split_until_span {sinks span} {
+  set parts {}
+  foreach part [split_by_span $sinks $span] {
+    lassign [sink_box_centre $part] x y spread
+    if {$spread > $span && [llength $part] > 1 && [llength $part] < [llength $sinks]} {
+      lappend parts {*}[split_until_span $part $span]
+    } else {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
 proc split_wide_buffers {span_um} {
   set block [ord::get_db_block]
   set split_span [ord::microns_to_dbu $span_um]
   set copies 0
   set centred 0
+  set dummies_removed 0
   set buffers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -391,9 +409,14 @@ proc split_wide_buffers {span_um} {
     # registers' mean arrival moved about 60 ps later than the tree stage
     # had balanced it.
     set sinks {}
+    set dummies {}
     set drives_buffer 0
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal]} {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+          continue
+        }
         lappend sinks $iterm
         if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
           set drives_buffer 1
@@ -403,13 +426,22 @@ proc split_wide_buffers {span_um} {
     if {[llength $sinks] < 2 || $drives_buffer} {
       continue
     }
+    # The builder's dummy loads balance its own H-tree, which a moved or cut
+    # leaf no longer follows; the balance below sets the groups' delays. In
+    # release run R1 one cut part held a register and a dummy load 108 um
+    # apart (clock_split_27), and the register's clock pin saw 96.8 ps of
+    # slew at TT; a dummy buffer also kept its leaf from being cut at all.
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+      incr dummies_removed
+    }
     lassign [sink_box_centre $sinks] x y span
     if {$span <= $split_span} {
       place_centred $inst $x $y
       incr centred
       continue
     }
-    set parts [split_by_span $sinks $split_span]
+    set parts [split_until_span $sinks $split_span]
     lassign [sink_box_centre [lindex $parts 0]] part_x part_y
     place_centred $inst $part_x $part_y
     foreach part [lrange $parts 1 end] {
@@ -428,9 +460,9 @@ proc split_wide_buffers {span_um} {
       incr copies
     }
   }
-  return [list $copies $centred]
+  return [list $copies $centred $dummies_removed]
 }
-puts [format "clock buffer copies: %d, leaf buffers moved to their loads' middle: %d" \
+puts [format "clock buffer copies: %d, leaf buffers moved to their loads' middle: %d, dummy loads removed: %d" \
   {*}[split_wide_buffers $clock_split_span]]
 detailed_placement
 
