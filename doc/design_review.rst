@@ -22,7 +22,8 @@ the first full pass of both levels (tile run T12, top run P8 and the flat
 timing on both), DR-34 in the top run P9, and DR-35 to DR-37 in the top run
 P10 and the tile runs T14 to T19, DR-38 in the top run P12, and DR-39 and
 DR-40 in the tile run T21, and DR-41 to DR-44 in the top run P13 and the
-flat timing of T23 with P13, and DR-45 in the top run P15. The findings are given in
+flat timing of T23 with P13, DR-45 in the top run P15, and DR-46 and
+DR-47 in the release run R1. The findings are given in
 Table 1.1 with the bench run or flow run that covers each.
 
 .. list-table:: Table 1.1 Review findings
@@ -564,6 +565,35 @@ Table 1.1 with the bench run or flow run that covers each.
        seven gate copies and moved the worst slack from -110.9 to -94.7 ps.
      - top run P16's routed tree against its estimate; the ECO of P16's
        final database with the stage removal (run P17), flat insertion
+   * - DR-46
+     - The detailed router does not hold signal wires to the LEF's 72 nm
+       spacing beside the clock trunk's wires, which are 96 nm wide under
+       their non-default rule: in release run R1 it left wires of 27 signal
+       nets on the second track beside the trunk, 64 nm from its edge, and
+       counted them clean, while sign-off's rule check found 56 M6 and 4 M7
+       spacing markers there.
+     - medium
+     - Not fixed. Keep-outs on those tracks while the ECO routes (run P17)
+       drew markers between the keep-outs and the trunk at its jogs, and
+       the router cleared them by laying part of the trunk again on M2 to
+       M5, 48 ps slower at FF. Neither a FIXED wire type nor a dont-touch
+       mark keeps the router off a net, and special wires for the trunk
+       stopped the router (DRT-0053). The keep-outs are off.
+     - top run P17 (not met); sign-off ``routing``
+   * - DR-47
+     - The top's leaf cut took the tree builder's dummy loads as loads and
+       stopped at eight parts. In release run R1 one part held column 1's
+       ``ctl_valid`` register and a dummy load 108 um apart behind
+       ``clock_split_27`` (96.8 ps of slew at TT against 60 ps), a leaf
+       with a dummy buffer among its loads was never cut, and with the
+       dummy loads left out one of eight parts still held columns 0's and
+       1's ``ctl_valid`` registers 209 um apart (98.7 ps estimated).
+     - medium
+     - The dummy loads leave every leaf that is cut or moved, and a cut
+       part is cut again until it spreads no wider than 50 um
+       (specification, section 10.7). At the tree stage of run P18 the
+       worst clock pin reads 58.5 ps at TT against 118.4 ps in R1.
+     - top run P18's tree and sign-off (``clocks``)
 
 2 Run records
 =============

@@ -1208,7 +1208,11 @@ copy on the same input at its middle: the builder takes its leaves' loads
 by the points of its own H-tree, and in run P13 one BUFx12 drove 15
 registers spread over 222 um at 153.8 ps of slew at TT. Run P14 cut the
 builder's upper levels as well, and their parents' wires came out 90 to
-100 ps long after routing. The balance measures its delay step over up to
+100 ps long after routing. The builder's dummy loads leave each leaf that
+is cut or moved, since they balance its own H-tree and a dummy buffer
+among the loads would keep the leaf from being cut, and each part is cut
+again until it spreads no wider than 50 um (release run R1 left a register
+and a dummy load 108 um apart behind one copy, at 96.8 ps of slew at TT). The balance measures its delay step over up to
 four stages and then measures every group again, taking stages off or on
 where a group ends more than three quarters of a step from the middle. The middle is the tile pins' mean arrival plus the mean of the
 earliest and latest latency that the tile's timing view states. Balanced to

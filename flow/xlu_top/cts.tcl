@@ -360,9 +360,10 @@ set_dont_use $dont_use_cells
 # (clkbuf_3_4__f_clock_own_regs at x = 127.5 um with its 18 registers at
 # x = 1 to 24 um), and from repair buffers whose loads spread 87 and 136 um.
 # Parts of a leaf's loads, each spread no wider than the span or holding a
-# single load. The shared cut stops at eight parts, and in the trial of
-# this change one of eight parts still held column 0's and column 1's
-# ctl_valid registers 209 um apart (98.7 ps of slew at TT estimated).
+# single load. The shared cut stops at eight parts, and in a first tree
+# stage of run P18 without this, one of eight parts still held column 0's
+# and column 1's ctl_valid registers 209 um apart (98.7 ps of slew at TT
+# estimated).
 proc split_until_span {sinks span} {
   set parts {}
   foreach part [split_by_span $sinks $span] {
