@@ -57,10 +57,16 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   clock pin over the slew limit; it misses setup by 87.5 ps, port skew by
   11 ps on two registers, and has 57 spacing markers beside the wide clock
   feed. `signoff/pending` and `runs/signoff.csv` now follow R1.
-- From commit `e3b61a5` (after the release) the top's ECO takes delay
-  stages of the tree off register groups whose launched paths miss setup
-  (`flow/xlu_top/eco_skew.tcl`): on P16's final database, without routing,
-  -110.9 to -94.7 ps. It has not yet run in a routed ECO.
+- After the release: run P17 (runs/index.rst 3.44) rebuilt only the top's
+  ECO on R1's final database. Routing the changed cells' neighbours at
+  once took its ECO from 185 to 70 minutes with no stop on a pin without
+  access; its keep-outs beside the wide clock trunk made the router lay
+  part of the trunk again on M2 to M5 (tiles' clocks 48 ps later at FF),
+  and its removal of delay stages from late register groups left -74.0 ps
+  in the flow's view. Both are off again (commit `2324661`). Run P18
+  (runs/index.rst 3.45) rebuilds the top from its tree with the leaf cut of
+  DR-47, which reads 58.5 ps of worst clock-pin slew at TT at the tree
+  stage against R1's 118.4 ps.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
@@ -119,35 +125,38 @@ register stages) and the delay-oriented mapping at SS.
   back to a new global route (runs/index.rst 3.39 and 3.40). Its hand-off
   abstract and timing models are committed in `views/` and the sign-off's
   `rebuilt` check passes on them (4 of 4).
-- Top ECO. The partial route runs again past a pin without access
-  (DRT-1231), with the wires of that cell's and its neighbours' nets
-  destroyed and a wider halo at each of three retries. R1's ECO needed two
-  retries, about 30 minutes each (runs/index.rst 3.43); destroying the
-  neighbours' wires ahead of the first attempt is the next step.
-- Top timing. Best: -39.3 ps at SS (P13). Latest: -87.5 ps (P15), column
-  3's outcome registers into their tiles' control pins. Three attempts
-  have missed it: the decode register at the strip's north end (P12),
-  landing tracks with the ECO on the final tile views (P13), and
-  resistance-aware routing with the tree's leaves at their registers (P14,
-  P15). What limits it: the column copies' selects lie in the middle
-  channel, 150 to 210 um from the control pins of columns 0 and 3
-  (control wires at 1.7 to 2.0 ps/um against 0.7 assumed), operand wires
-  run at 0.84 ps/um, and the own registers' routed tree came out 26 ps
-  later than balanced on average in P15 (60 ps for some groups), which
-  moves the port budgets' reference. P16, with the non-leaf clock nets on
-  M6 and M7, kept that drift (runs/index.rst 3.42), and R1's final stage
-  reads -111.1 ps on the same two paths. A fourth attempt, the ECO's
-  removal of delay stages from late register groups, is committed
-  (`e3b61a5`) and not yet run in a routed ECO.
-- Flat timing and insertion. T23 with P13: setup -65.5 ps at SS, insertion
-  and skew met. T23 with P15: setup -157.3 ps, insertion 597.7 ps and skew
-  101.4 ps at SS, both over their limits. The sign-off's faults check
-  cannot show its two flat faults while the good pair fails.
-- Top clocks and routing. P15 leaves one clock pin at 97 ps of slew at TT,
-  port skew of 55.5 ps on two of column 3's outcome registers, and 56 M6
-  and one M7 spacing markers of the routing check beside the wide clock
-  feed at y = 224 um, not yet traced.
-- Top IR drop and DRC are met on P15 (1.88% and 2.00%; no marker in the
+- Top ECO. The nets of cells within 0.5 um of each changed cell are routed
+  again with the repair's (P17: 70 minutes, no stop). A stop on a pin
+  without access (DRT-1231) is still retried with a wider halo; P18's ECO
+  stopped once so on a tile pin (`g_tile[2].u_tile/net4_out[39]`).
+- Top timing. Setup at SS: R1 -60.9 ps at sign-off (column 3's outcome
+  registers into tile 15's control pins, then the queue head into the
+  columns' settings copies); best -39.3 ps (P13). Attempts that missed: the
+  decode register at the strip's north end (P12), landing tracks with the
+  ECO on the final tile views (P13), resistance-aware routing with the
+  tree's leaves at their registers (P14, P15), non-leaf clock nets on M6
+  and M7 (P16, R1), and delay stages taken off late register groups in
+  the ECO (P17: -74.0 ps, since the groups' captured paths fell). What
+  limits it: the column copies' control wires (1.7 to 2.0 ps/um against
+  0.7 assumed), operand wires at 0.84 ps/um, and the own registers' tree
+  routed later than balanced.
+- Top clocks. R1 leaves one clock pin at 96.8 ps of slew at TT, behind a
+  cut part that held a register and a dummy load 108 um apart (DR-47).
+  P18's tree stage, with the dummy loads left out and each part cut down
+  to 50 um, reads 58.5 ps at most; its routed figure is not yet measured
+  by sign-off.
+- Top routing check. The router leaves signal wires 64 nm beside the
+  trunk's 96 nm wires, where the LEF asks 72 nm (56 M6 and 4 M7 markers in
+  R1, DR-46). Keep-outs while the ECO routes (P17) disturbed the trunk
+  itself and are off; a FIXED wire type or a dont-touch mark does not keep
+  the router off a net, and special wires for the trunk stop the router.
+  No fix is in place.
+- Flat timing and insertion. R1's pair: setup -110.6 ps and hold -11.6 ps
+  at SS, insertion 503.4 to 595.6 ps (limit 590) with 92.2 ps of skew; FF
+  passes. T23 with P13 remains the best pair (setup -65.5 ps, insertion
+  and skew met). The sign-off's faults check cannot show its two flat
+  faults while the good pair fails.
+- Top IR drop and DRC are met (R1: 1.88% and 2.00%; no marker in the
   deck's windows).
 - Mutants. Three mutants of the top's draw (3, 5 and 26) survived every
   bench test in the sign-offs of P13 and P15. The bench now covers them:
@@ -162,9 +171,6 @@ register stages) and the delay-oriented mapping at SS.
   (`runs/flat_timing_release.txt`) and the insertion report
   (`runs/clock_insertion_release.txt`) fail on the items above. Release
   1.0 is cut at `a13e56d` with those items open.
-- Routing rule check at the top's clock feed (P15): the check holds nets
-  with a non-default rule to the LEF's spacing, which for a wire of three
-  times M6's width is 72 nm, while the router left 64 nm beside it.
 
 ## Tools
 
