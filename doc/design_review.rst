@@ -593,7 +593,8 @@ Table 1.1 with the bench run or flow run that covers each.
        part is cut again until it spreads no wider than 50 um
        (specification, section 10.7). At the tree stage of run P18 the
        worst clock pin reads 58.5 ps at TT against 118.4 ps in R1.
-     - top run P18's tree and sign-off (``clocks``)
+     - top run P18's tree stage (met at the estimate); sign-off
+       (``clocks``) not yet run, since P18's ECO did not finish
 
 2 Run records
 =============

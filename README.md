@@ -66,7 +66,9 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   in the flow's view. Both are off again (commit `2324661`). Run P18
   (runs/index.rst 3.45) rebuilds the top from its tree with the leaf cut of
   DR-47, which reads 58.5 ps of worst clock-pin slew at TT at the tree
-  stage against R1's 118.4 ps.
+  stage against R1's 118.4 ps, and -99.8 ps of setup after extraction
+  (R1: -111.1 ps). Its ECO stopped three times on one tile pin without an
+  access point and was stopped; P18 has no sign-off yet.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
@@ -127,8 +129,9 @@ register stages) and the delay-oriented mapping at SS.
   `rebuilt` check passes on them (4 of 4).
 - Top ECO. The nets of cells within 0.5 um of each changed cell are routed
   again with the repair's (P17: 70 minutes, no stop). A stop on a pin
-  without access (DRT-1231) is still retried with a wider halo; P18's ECO
-  stopped once so on a tile pin (`g_tile[2].u_tile/net4_out[39]`).
+  without access (DRT-1231) is still retried with a wider halo, which
+  serves a cell's pin but not a tile's: P18's ECO stopped three times on
+  `g_tile[2].u_tile/net4_out[39]` and did not finish.
 - Top timing. Setup at SS: R1 -60.9 ps at sign-off (column 3's outcome
   registers into tile 15's control pins, then the queue head into the
   columns' settings copies); best -39.3 ps (P13). Attempts that missed: the
