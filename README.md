@@ -194,7 +194,7 @@ tile flow through global placement with scan stitching, `signoff run
 --early` at both levels, the four-state reset simulation on the synthesized
 netlists and the floorplan and chain check. On a clean clone with an empty
 HOME it passed all nine steps in about 12 minutes on 15 cores (commit
-`e3b951e`, after the release run).
+`253c395`).
 
 The tile builds with `make tile-synth`, `tile-floorplan`, `tile-gpl`,
 `tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
