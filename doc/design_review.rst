@@ -593,7 +593,7 @@ Table 1.1 with the bench run or flow run that covers each.
        jogs, and the router laid part of the trunk again on M2 to M5; they
        stay off.
      - top run P19 (not met: 155 M6 and 7 M7 markers in sign-off), top
-       run P21 (the rectangles); sign-off ``routing``
+       run P21 (met: no marker in sign-off); sign-off ``routing``
    * - DR-47
      - The top's leaf cut took the tree builder's dummy loads as loads and
        stopped at eight parts. In release run R1 one part held column 1's
@@ -740,10 +740,10 @@ names are those of the run records.
        of the mean drift is open.
    * - DR-46
      - top runs P17, P19 and P21, top sign-off (R1, P19)
-     - Not met: R1's sign-off finds 56 M6 and 4 M7 spacing markers beside
-       the trunk, P19's 155 and 7, where the ECO read the trunk back
-       without the rectangles that show the router its width. P21 reads it
-       back with them; its sign-off is not yet run.
+     - Met in P21: its sign-off's routing check finds no marker beside
+       the trunk, where R1's found 56 M6 and 4 M7 spacing markers and
+       P19's 155 and 7, both with the trunk read back without the
+       rectangles that show the router its width.
    * - DR-47
      - top tree stage (P18), top sign-off (P19)
      - Met: the worst register clock pin reads 58.5 ps at TT at P18's tree

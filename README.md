@@ -78,10 +78,12 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   44.45 ps, and the routing check finds 155 M6 and 7 M7 markers beside the
   clock trunk. Their cause is found (DR-46): the router reads the trunk's
   paths at the layer's width unless a rectangle of the rule's width lies
-  over each, as in sign-off's own DEF of the wiring. Run P21 (3.49) is the
-  ECO with those rectangles: its check along the trunk, which sees what
-  sign-off sees, found no marker after the route (setup -106.8 ps in the
-  flow's view); it has no sign-off. R1 stays the top's record.
+  over each, as in sign-off's own DEF of the wiring. Run P21 (3.49 and
+  3.50) is the ECO with those rectangles, signed off with R1's tile
+  (`runs/signoff_xlu_top_p21.txt`): SIGNOFF FAIL, 27 checks passing, and
+  the routing check finds no marker beside the trunk, so DR-46 is closed;
+  setup is -106.8 ps and hold -3.2 ps, and `u_op_queue.dec_valid` is
+  56.9 ps ahead of the mean clock. R1 stays the top's record.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
@@ -120,7 +122,7 @@ on R1 and from `scripts/flat_timing.py` on T23 with P13
 | Channels | at most 12 um | 11.88 um | P10 | met |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV); top 1.88% on VDD, 2.00% on VSS (14.0 mV at tile 8) | R1 release sign-off | met |
 | Power at TT | | tile 11.30 mW (T23); top 218.9 mW with its tiles (P15) | sign-off | |
-| DRC, LVS | clean | tile clean in the deck's windows and LVS clean; top clean in the deck's 423 windows and LVS clean, with 56 M6 and 4 M7 spacing markers of the routing check beside the wide clock feed | R1 release sign-off | tile met, top open (routing) |
+| DRC, LVS | clean | tile clean in the deck's windows and LVS clean; top clean in the deck's 423 windows and LVS clean, with 56 M6 and 4 M7 spacing markers of the routing check beside the wide clock feed (R1); P21: routing check, DRC and LVS clean | R1 release sign-off, P21 sign-off | tile met, top met in P21 |
 | Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,328 or 4,329 and one of 52; every chain shifts on the final netlists of T23 and P13 | `runs/checks_final.txt` | met |
 | Four-state reset | no unknown control output | passes on the synthesized netlists of this RTL | CI | met |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, CI | met |
@@ -178,9 +180,9 @@ register stages) and the delay-oriented mapping at SS.
   reads the trunk back with a rectangle of the rule's width over each M6
   and M7 path, as sign-off's DEF of the wiring has it, which makes the
   router's check see sign-off's markers (53 in a strip box of P19 against
-  1 without), and routes any net in a marker with the trunk again. In
-  that ECO (P21) the check found no net in a marker with the trunk after
-  the route; P21 is not yet signed off.
+  1 without), and routes any net in a marker with the trunk again. That
+  ECO (P21) passes sign-off's routing check with no marker; it stays
+  open only until a run with it becomes the top's record.
 - Flat timing and insertion. R1's pair: setup -110.6 ps and hold -11.6 ps
   at SS, insertion 503.4 to 595.6 ps (limit 590) with 92.2 ps of skew; FF
   passes. T23 with P13 remains the best pair (setup -65.5 ps, insertion
