@@ -23,7 +23,8 @@ timing on both), DR-34 in the top run P9, and DR-35 to DR-37 in the top run
 P10 and the tile runs T14 to T19, DR-38 in the top run P12, and DR-39 and
 DR-40 in the tile run T21, and DR-41 to DR-44 in the top run P13 and the
 flat timing of T23 with P13, DR-45 in the top run P15, DR-46 and
-DR-47 in the release run R1, and DR-48 in the ECO of the top run P18. The findings are given in
+DR-47 in the release run R1, DR-48 in the ECO of the top run P18, and DR-49 in the sign-off of
+the top run P21. The findings are given in
 Table 1.1 with the bench run or flow run that covers each.
 
 .. list-table:: Table 1.1 Review findings
@@ -625,11 +626,34 @@ Table 1.1 with the bench run or flow run that covers each.
        546 nm in y, each searched within 10% of the global router's) keep
        every line at least 96 nm clear of each tile pin's depth at every
        tile edge, and the global router's grid is put back after the route
-       (``flow/xlu_top/route_grid.tcl``). The first pass, which lays the
-       changed nets along their guides, stays on the global router's grid:
-       laid on the new grid from the start (run P19) they took 63,000 more
-       vias than R1's ECO and the worst path came out at -98.7 ps.
+       (``flow/xlu_top/route_grid.tcl``). The whole ECO route runs on the
+       new grid: a first pass kept on the global router's grid (run P20)
+       did not finish, since the router keeps an iteration limit for the
+       session's later calls. Laid on the new grid along guides made on
+       the old one, the changed nets took 63,000 more vias than R1's ECO
+       (run P19).
      - top run P19 (no stop on a pin without access)
+   * - DR-49
+     - A tile's control crosses the die twice. Each tile's ``ctl_`` inputs
+       come from 2:1 selects between its column's two candidates, chosen
+       by the column's outcome flops. The placer put the selects beside
+       the candidates' inputs, column 3's in the west strip, and the
+       outcome flops at the die's centre, so column 3's row 0 control ran
+       from its outcome flop at x = 254 um west to the select at x = 28 um
+       and east again to tile 3's pins at x = 450 um: about 610 ps of the
+       path that misses by 106.8 ps at SS in run P21, and the reason the
+       control wires read 1.7 to 2.0 ps/um over their straight distance.
+     - high
+     - During global placement each select that drives one tile's pins is
+       held just outside that tile's halo beside its pins, each select
+       shared by a column beside the middle of its tiles' pins, and the
+       outcome flops, whose inputs wait on the beat tag, where the tag's
+       path was shortest (column 0's in the strip, the others at the
+       crossing of the middle channels). The candidates, which have a
+       cycle from queue registers alone, carry the long wire; a second
+       variant also holds them near the queue (columns 0 to 2) or half way
+       to their selects (column 3) (``flow/xlu_top/place.tcl``).
+     - top runs P22 and P23
 
 2 Run records
 =============
@@ -758,3 +782,11 @@ names are those of the run records.
        The changed nets laid on the new grid cost timing (-98.7 ps after
        routing against R1's -60.9 ps); a first pass on the old grid
        (P20) did not finish.
+   * - DR-49
+     - top runs P22 and P23 (global route)
+     - At the global route the outcome flops' paths into the tiles leave
+       the worst list (P22: -16.2 ps at worst, against -106.8 ps after
+       P21's ECO), and with the candidates near the queue the head
+       pointer into them has -11.4 ps at worst (P22: -50.2 ps). P23's
+       worst is -40.4 ps with a TNS of -1.34 ns (P18: -47.0 ps and
+       -6.77 ns). Routing and sign-off of P23 follow in the run records.
