@@ -242,15 +242,86 @@ proc eco_detailed_route_retried {args} {
 # -60.9 ps without it.
 set eco_skew_enabled 0
 source flow/xlu_top/eco_skew.tcl
+
+# A port register clocked far ahead of the mean arrival gets delay stages
+# on its own clock pin. In runs P19 and P21 the queue's decode valid flop,
+# alone behind a leaf of its own at the strip's north end, was clocked
+# 55.6 and 56.9 ps ahead of the mean at sign-off against 44.45 ps, its only
+# miss in the port skew. Routed arrivals are read here, before the repair,
+# so that the repair sees the new launch and capture times. A register
+# more than eco_port_early ahead at SS or FF gets one stage for each
+# eco_port_stage_ps of the excess over eco_port_early_target, up to
+# eco_port_stages. On P21's final database this reads the decode valid
+# flop 55.4 ps ahead (two stages, then 19.4 ps ahead; a BUFx2 stage adds
+# 17.4 ps at SS there) and 23 of the queue's position tag flops 40.2 to
+# 43.6 ps ahead, within sign-off's limit; the threshold sits 2.45 ps below
+# that limit, so only the flops nearest it take a stage.
+set eco_port_early        42.0
+set eco_port_early_target 30.0
+set eco_port_stage_ps     18.0
+set eco_port_stages       3
+set eco_port_stage_cell   BUFx2_ASAP7_75t_L
+proc port_skew_stages {apply} {
+  global block clock_name skew_port_cells skew_means
+  global eco_port_early eco_port_early_target eco_port_stage_ps eco_port_stages eco_port_stage_cell
+  set clock_name [get_name [get_clocks clk]]
+  set corners {ss ff}
+  port_skew_setup $corners
+  set added 0
+  set names {}
+  foreach pin [own_clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $skew_port_cells $cell]} {
+      continue
+    }
+    set early -1e9
+    foreach corner $corners {
+      set early [expr {max($early, [dict get $skew_means $corner] - [pin_arrival $pin $corner])}]
+    }
+    if {$early <= $eco_port_early} {
+      continue
+    }
+    set stages [expr {min($eco_port_stages, int(ceil(($early - $eco_port_early_target) / $eco_port_stage_ps)))}]
+    puts [format "eco port skew: %s %.1f ps ahead of the mean, %d stages" [get_full_name $pin] $early $stages]
+    if {!$apply} {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr added
+      set name clock_port_delay_$added
+      set old [$load getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_stage_cell] $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      $net setSigType CLOCK
+      $buffer setLocation {*}[[$load getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      $load disconnect
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm Y] connect $net
+      $load connect $net
+      lappend names $name
+    }
+  }
+  puts "eco port skew: $added delay stages added"
+  return $names
+}
+
 rename global_route eco_global_route
 proc global_route {args} {
-  global before eco_skew_done eco_skew_enabled
+  global before eco_skew_done eco_skew_enabled eco_port_done
   eco_global_route {*}$args
   if {$eco_skew_enabled && [lsearch -exact $args -start_incremental] >= 0 && ![info exists eco_skew_done]} {
     set eco_skew_done 1
     foreach name [early_launch_groups 1] {
       dict unset before $name
     }
+  }
+  if {[lsearch -exact $args -start_incremental] >= 0 && ![info exists eco_port_done]} {
+    set eco_port_done 1
+    port_skew_stages 1
+    # the port budgets' reference follows the mean arrival
+    read_constraints
   }
 }
 
