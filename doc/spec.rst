@@ -544,10 +544,19 @@ pairing copies are plain flops on ``clk``. Each tile receives its own 86
 ``ctl_`` bits and captures all but ``ctl_valid`` with the beat.
 
 The queue's decode register is held in the west strip while the rest of the
-top is placed. The column copies are placed freely between the queue and
-their tiles, since the beat's tag reaches only their outcome flops. The
-long wire then lies on the path from the copies to the four tiles of their
-column, which is budgeted at 400 ps to column 3 (section 10.6).
+top is placed. The 2:1 selects that drive a tile's ``ctl_`` pins are held
+beside those pins, just outside the tile's halo, and the selects of the
+fields that a column's tiles share beside the middle of their pins. The
+outcome flops, whose inputs wait on the beat tag, are held where the tag's
+path is shortest: column 0's in the strip, the other columns' at the
+crossing of the middle channels. The candidates, which load from queue
+registers alone, carry the long wire: columns 0 to 2 keep theirs in the
+strip beside the queue, and column 3 in the channel between columns 0 and
+1, about half way to its selects, which weighs the queue's head pointer
+into them against their wire on to the selects. The long wire to column 3
+is budgeted at 400 ps (section 10.6). Placed freely, the selects had
+followed the candidates into the west strip, and column 3's control
+crossed the die twice (design review DR-49).
 
 An earlier version expanded the setting in cycle 0, after the decode
 register, and missed setup by 293 ps at SS from the register into the tiles
