@@ -84,6 +84,21 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   the routing check finds no marker beside the trunk, so DR-46 is closed;
   setup is -106.8 ps and hold -3.2 ps, and `u_op_queue.dec_valid` is
   56.9 ps ahead of the mean clock. R1 stays the top's record.
+- Reading P21's worst path by cell location showed column 3's control
+  crossing the die twice: from its outcome flop at the die's centre west
+  to a select in the strip, then east to tile 3 (DR-49). Runs P22 and P23
+  (runs/index.rst 3.51 and 3.52, branches merged) place the top anew with
+  each tile's control selects held beside its pins, the outcome flops at
+  the strip or the middle channels' crossing, and (P23) the candidates
+  beside the queue or, for column 3, half way to its selects. At the global
+  route P23 reads -40.4 ps and a TNS of -1.34 ns (P18: -47.0 ps and
+  -6.77 ns; P22: -50.2 ps and -5.98 ns). After its detailed route (no
+  marker) and extraction it reads -108.1 ps, on column 3's candidates into
+  tiles 11 and 15 along weak placement buffers; its ECO's sizing took its
+  own estimate to -19.1 ps and hold to +12.0 ps, and a new ECO step gave
+  the one port register ahead of the mean a delay stage. That ECO was
+  still in its partial route (42 router markers) when this was landed, so
+  P23 has no final timing and no sign-off.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
@@ -155,7 +170,9 @@ register stages) and the delay-oriented mapping at SS.
   and faults steps it was killed for memory (P21's first start).
 - Top timing. Setup at SS: R1 -60.9 ps at sign-off (column 3's outcome
   registers into tile 15's control pins, then the queue head into the
-  columns' settings copies); best -39.3 ps (P13). Attempts that missed: the
+  columns' settings copies); best -39.3 ps (P13). The control's double
+  crossing of the die is removed by placement in P23 (DR-49), whose ECO
+  is to be finished and signed off next. Attempts that missed: the
   decode register at the strip's north end (P12), landing tracks with the
   ECO on the final tile views (P13), resistance-aware routing with the
   tree's leaves at their registers (P14, P15), non-leaf clock nets on M6
