@@ -789,4 +789,7 @@ names are those of the run records.
        P21's ECO), and with the candidates near the queue the head
        pointer into them has -11.4 ps at worst (P22: -50.2 ps). P23's
        worst is -40.4 ps with a TNS of -1.34 ns (P18: -47.0 ps and
-       -6.77 ns). Routing and sign-off of P23 follow in the run records.
+       -6.77 ns). After P23's detailed route and extraction the column
+       3 candidates' paths into tiles 11 and 15 read -108.1 ps along weak
+       placement buffers, which its ECO's sizing took to -19.1 ps in its
+       own estimate; the ECO's route and a sign-off are still to come.
