@@ -792,4 +792,6 @@ names are those of the run records.
        -6.77 ns). After P23's detailed route and extraction the column
        3 candidates' paths into tiles 11 and 15 read -108.1 ps along weak
        placement buffers, which its ECO's sizing took to -19.1 ps in its
-       own estimate; the ECO's route and a sign-off are still to come.
+       own estimate. After the ECO's route every control path into the
+       tiles passes (+0.7 ps at least) and P23 reads -41.6 ps in the
+       flow's view, on the operands into row 3; a sign-off is to come.

@@ -96,9 +96,12 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   marker) and extraction it reads -108.1 ps, on column 3's candidates into
   tiles 11 and 15 along weak placement buffers; its ECO's sizing took its
   own estimate to -19.1 ps and hold to +12.0 ps, and a new ECO step gave
-  the one port register ahead of the mean a delay stage. That ECO was
-  still in its partial route (42 router markers) when this was landed, so
-  P23 has no final timing and no sign-off.
+  the one port register ahead of the mean a delay stage. After the ECO's
+  route (no marker) P23 reads -41.6 ps of setup at SS with a TNS of
+  -0.30 ns and +5.1 ps of hold in the flow's view (R1: -60.9 ps and
+  -2.97 ns); every control path into the tiles passes, and the misses are
+  the operands into row 3 and the beat tag into five clock gate enables.
+  P23 has no sign-off yet, so R1 stays the record.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
@@ -171,8 +174,9 @@ register stages) and the delay-oriented mapping at SS.
 - Top timing. Setup at SS: R1 -60.9 ps at sign-off (column 3's outcome
   registers into tile 15's control pins, then the queue head into the
   columns' settings copies); best -39.3 ps (P13). The control's double
-  crossing of the die is removed by placement in P23 (DR-49), whose ECO
-  is to be finished and signed off next. Attempts that missed: the
+  crossing of the die is removed by placement in P23 (DR-49): -41.6 ps in
+  the flow's view after its ECO, with the operands into row 3 and the beat
+  tag into clock gate enables left; P23 is to be signed off next. Attempts that missed: the
   decode register at the strip's north end (P12), landing tracks with the
   ECO on the final tile views (P13), resistance-aware routing with the
   tree's leaves at their registers (P14, P15), non-leaf clock nets on M6
