@@ -101,7 +101,11 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   -0.30 ns and +5.1 ps of hold in the flow's view (R1: -60.9 ps and
   -2.97 ns); every control path into the tiles passes, and the misses are
   the operands into row 3 and the beat tag into five clock gate enables.
-  P23 has no sign-off yet, so R1 stays the record.
+  Its sign-off's slack check (runs/index.rst 3.53,
+  `runs/signoff_xlu_top_p23_partial.txt`, run alone, the other checks not
+  yet run) reads setup -42.9 ps at SS on 41 endpoints (TNS -0.34 ns) and
+  passes every hold item. R1 stays the record until P23 is signed off in
+  full.
 
 The RTL was frozen at commit `d8e6eff` and changed four times since, at
 `2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
