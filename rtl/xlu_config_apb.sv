@@ -34,20 +34,28 @@ module xlu_config_apb (
   assign busy   = pending | request | acknowledge_sync;
 
   // Pending comes out of either reset set, so CTRL is sent again once both
-  // ends run. Clears wait in pending_clear while a transfer is open.
+  // ends run. Clears wait in pending_clear while a transfer is open, and
+  // also while the core end alone is in reset, so that the resend after it
+  // carries every clear written since.
   always_ff @(posedge clk) begin
     if (closed) begin
-      request       <= 1'b0;
-      pending       <= 1'b1;
-      pending_clear <= '0;
+      request <= 1'b0;
+      pending <= 1'b1;
     end else begin
       if (start) begin
         request <= 1'b1;
       end else if (acknowledge_sync) begin
         request <= 1'b0;
       end
-      pending       <= (pending & ~start) | ctrl_write | (|clear_write);
-      pending_clear <= (start ? 8'd0 : pending_clear) | clear_write;
+      pending <= (pending & ~start) | ctrl_write | (|clear_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_clear <= '0;
+    end else begin
+      pending_clear <= ((start & ~peer_reset) ? 8'd0 : pending_clear) | clear_write;
     end
   end
 

@@ -51,7 +51,7 @@ module xlu_op_queue
   logic                   seen;
   logic                   dec_valid;
 
-  logic                   beat_enable;
+  logic                   flush;
   logic                   beat;
   logic                   arrival;
   logic                   full;
@@ -86,9 +86,13 @@ module xlu_op_queue
   // Arrivals
   // ==========================================================================
 
-  assign beat_enable = enable & ~reset;
-  assign beat        = opnd_valid & beat_enable;
-  assign arrival     = op_valid & enable & ~reset;
+  // While the core's copy of CTRL.ENABLE is 0 the queue is emptied and the
+  // last beat forgotten, as in reset, so that the scheduler's stream finds
+  // the queue in step when the unit is enabled again. Operations already
+  // paired with their beats are past the queue and complete.
+  assign flush   = reset | ~enable;
+  assign beat    = opnd_valid & ~flush;
+  assign arrival = op_valid & ~flush;
 
   assign full = count[3];
   assign late = (seen & ~newer(op_entry.tag, last_tag))
@@ -237,7 +241,7 @@ module xlu_op_queue
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (flush) begin
       head  <= '0;
       count <= '0;
       seen  <= 1'b0;
@@ -288,7 +292,7 @@ module xlu_op_queue
   assign dec_hold = dec_valid & ~chosen.leave_one;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (flush) begin
       dec_valid <= 1'b0;
     end else begin
       dec_valid <= chosen.dec_valid;
