@@ -717,7 +717,9 @@ names are those of the run records.
      - Met at SS. Every ``clk`` register of the tiles and the top is
        clocked at 499.0 to 578.2 ps at SS with the 5% derate, a skew of
        79.2 ps, against 590 ps and 100 ps. The tile's tree gives a latency
-       of 204.7 ps and a skew of 48.4 ps in its own sign-off.
+       of 204.7 ps and a skew of 48.4 ps in its own sign-off, 8.4 ps over
+       the 40 ps share of the spread inside a tile (specification Table
+       10.9).
    * - DR-38
      - top detailed route (P13)
      - Met. The rows of P13 stand where each inside pin holds an M6 track,

@@ -105,7 +105,7 @@ markers above, and ``lvs`` passes.
    ====================  =========================  ====================================================  ========
    tile setup, SS        889 ps period, 5% derate   +2.7 ps (TT +54.6, FF +80.0); shift +915 ps            R1 (T23)
    tile hold             no violation               +27.4 / +16.1 / +5.8 ps at SS / TT / FF                R1 (T23)
-   tile clock            230 ps, 40 ps spread       latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps      R1 (T23)
+   tile clock            230 ps, 40 ps spread       204.7 ps, spread 48.4 ps (8.4 ps over), port 29.3 ps   R1 (T23)
    tile IR drop          at most 0.75%              0.51%                                                  R1 (T23)
    tile die area         at most 9,350 um2          9,239 um2                                              R1 (T23)
    top setup, SS         889 ps period, 5% derate   -60.9 ps (TT +104.6, FF +161.1); best -39.3 (P13)      R1
@@ -137,6 +137,8 @@ Each open item is a row of the sign-off pending list, which quotes R1.
                           with P13)
    ``clock_insertion``    flat insertion 595.6 ps at SS on R1 against 590 ps (skew 92.2 ps met);
                           T23 with P13 passes
+   ``tile_clock_spread``  the spread inside a tile is 48.4 ps at SS against its 40 ps share of
+                          the 100 ps skew limit (design specification Table 10.9)
    =====================  =========================================================================
 
 The top's ECO in R1 needed two retries of its partial route past pins

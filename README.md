@@ -124,7 +124,7 @@ on R1 and from `scripts/flat_timing.py` on T23 with P13
 | Core clock, tile | 889 ps at SS, 5% OCV | setup +2.7 ps at SS, +54.6 ps TT, +80.0 ps FF | T23 sign-off | met |
 | Hold, tile | no violation | +27.4 ps SS, +16.1 ps TT, +5.8 ps FF, the same in shift | T23 sign-off | met |
 | Shift, tile | 100 MHz | setup +915 ps at SS, hold as in function | T23 sign-off | met |
-| Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | met |
+| Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps at SS, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | latency met; spread missed by 8.4 ps against its 40 ps share of the skew budget (specification Table 10.9) |
 | Top clock | clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps | R1: one pin at 96.8 ps, port skew passes; P19: slew passes, port skew 55.6 ps on one register; P15: one pin at 97 ps, port skew 55.5 ps; P13: 107 pins up to 153.8 ps | R1 release sign-off, P19 sign-off | open (slew in R1, port skew in P19) |
 | Core clock, top | 889 ps at SS | R1: setup -60.9 ps at SS (190 of 27,044 endpoints, TNS -2.97 ns), column 3's outcome registers into tile 15; +104.6 ps TT, +161.1 ps FF; shift +694.0 ps SS; best: -39.3 ps (P13) | R1 release sign-off, P13 | open |
 | Hold, top | no violation | +13.6 ps SS, +11.4 ps TT, +8.2 ps FF in both modes | R1 release sign-off | met |
@@ -158,7 +158,10 @@ register stages) and the delay-oriented mapping at SS.
 
 ## What is open
 
-- Tile. Signed off (T23). Its setup margin at SS is thin (+2.7 ps, a
+- Tile. Signed off (T23). The spread of its own clock tree, 48.4 ps at
+  SS, misses its 40 ps share of the skew budget (specification Table
+  10.9) by 8.4 ps (pending row `tile_clock_spread`); the unit's 100 ps
+  limit holds. Its setup margin at SS is thin (+2.7 ps, a
   `ctl_select` input into the capture register), and each ECO round's
   partial route can still stop on a pin without access (DRT-1231) and fall
   back to a new global route (runs/index.rst 3.39 and 3.40). Its hand-off
