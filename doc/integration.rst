@@ -119,8 +119,9 @@ at SS.
 ----------------
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are active low
-and may be asserted at any time without a clock. Each must be held low for at
-least 40 ns with both clocks running (Tamarack-XLU interface specification,
+and may be asserted at any time without a clock, and they take effect at the
+third edge of each clock after the fall. Each must be held low for at least
+40 ns with both clocks running (Tamarack-XLU interface specification,
 section 7.2), which the design specification derives in section 8.3. They
 may be released in either order.
 Inside the unit each reset pin reaches its synchronizers within one ``clk``
@@ -131,7 +132,8 @@ is given in the interface specification, section 7.1.
 --------------
 
 The first transfers after a reset are given in Table 3.1, with E1 the first
-rising edge of the named clock at least 100 ps after the reset rises.
+rising edge of the named clock at least 100 ps after the reset rises. An edge
+less than 100 ps after the reset rises may count as E1.
 
 .. table:: Table 3.1 First transfers after reset
 
@@ -145,9 +147,10 @@ rising edge of the named clock at least 100 ps after the reset rises.
 
 While ``rst_n`` alone is low the APB port keeps working. While ``presetn``
 alone is low the core keeps running with its copy of ``CTRL``. After both
-resets have ended the unit sends ``CTRL`` to the core again, and
-``SYNC.BUSY`` reads 1 until that transfer has closed. ``CTRL.ENABLE`` resets
-to 1, so the core accepts operations from E5 without an APB write.
+resets have ended the unit sends ``CTRL`` to the core again (interface
+specification, section 7.1), and ``SYNC.BUSY`` reads 1 until that transfer
+has closed. ``CTRL.ENABLE`` resets to 1, so the core accepts operations from
+E5 without an APB write.
 
 Register-file contents are not reset. Software or the scheduler must write an
 entry before an operation reads it.

@@ -42,9 +42,9 @@ clocked by it.
    Port                Dir    Width   Clock  Function
    ==================  =====  ======  =====  ===================================================
    ``clk``             in     1              core clock, 889 ps
-   ``rst_n``           in     1              core reset, active low, asynchronous assertion
+   ``rst_n``           in     1              core reset, active low, asserted at any time  
    ``pclk``            in     1              APB clock, 10 ns
-   ``presetn``         in     1              APB reset, active low, asynchronous assertion
+   ``presetn``         in     1              APB reset, active low, asserted at any time  
    ``op_valid``        in     1       clk    an operation is present
    ``op_tag``          in     4       clk    sequence tag of the operation
    ``op_code``         in     6       clk    family and variant (Table 3.1)
@@ -207,7 +207,8 @@ sustains one wave of 2,048 bits per cycle.
    reduction                       11        ``red_``
    ==============================  ========  ============
 
-A reduction gives no result wave and writes no entry.
+A reduction gives no result wave and writes no result into an entry. W0
+acts for it as for every family.
 
 4 Register file
 ===============
@@ -270,8 +271,9 @@ Note that at a distance of exactly 8 each tag is newer than the other. The
 check for late operations in section 5.2 asks whether a tag is newer, and
 step 1 of section 5.3 asks whether it is older.
 
-The unit keeps the tag of the last beat that it saw. After a core reset it
-has seen none, and every operation then counts as newer.
+The unit keeps the tag of the last beat that it saw. After a core reset, and
+while ``CTRL.ENABLE`` is 0 in the core, it has seen none, and every operation
+counts as newer until the next beat.
 
 5.2 Operations
 --------------
@@ -284,14 +286,18 @@ An operation on ``op_`` is queued unless one of these holds:
 * ``CTRL.ENABLE`` is 0 in the core, or the core is in reset (the operation is
   ignored and no status is set).
 
+An operation dropped by both of the first two rules sets ``OVERFLOW`` and
+``LATE_OP``. A dropped operation sets neither ``BAD_CODE`` nor ``BAD_ENTRY``.
+
 An operation with an undefined code, or one that names an entry of
 ``ENTRIES`` or more in a field that it uses, is queued as a null operation.
 The fields used are ``op_source`` always, ``op_load_entry`` when
 ``op_load_en`` is 1, ``op_merge`` for a permute or scan, and
 ``op_save_entry`` when ``op_save_en`` is 1 for a permute or scan. An
 undefined code is checked with the fields of its family in ``op_code[5:3]``,
-and with ``op_source`` and ``op_load_entry`` alone for families 4 to 7. A null
-operation consumes its beat, writes no entry and gives no result.
+and with ``op_source``, and ``op_load_entry`` when ``op_load_en`` is 1, for
+families 4 to 7. A null operation consumes its beat, writes no entry and gives
+no result.
 
 5.3 Beats
 ---------
@@ -303,7 +309,7 @@ its cycle:
    All of them are removed.
 2. If the next operation has tag T, it is removed with the beat. It executes
    when it was the head of the queue (step 1 removed nothing) and was decoded.
-   Otherwise both are discarded.
+   Otherwise both are discarded, with ``UNDECODED``.
 3. If no queued operation has tag T, the beat is discarded.
 
 The operation at the head is decoded when it was in the queue at the start of
@@ -313,7 +319,9 @@ decoded, except the next one after a beat whose step 1 removed operations,
 which is discarded as undecoded if its beat follows at once. Operations leave
 the queue in tag order as long as the scheduler keeps its tags consecutive.
 Beats are ignored, with no status, while ``CTRL.ENABLE`` is 0 in the core or
-the core is in reset.
+the core is in reset. While ``CTRL.ENABLE`` is 0 in the core the queue is also
+emptied, as after ``rst_n``. Operations already paired with their beats
+complete and deliver their results.
 
 5.4 Results due in one cycle
 ----------------------------
@@ -359,32 +367,45 @@ completes with ``apb_pslverr`` at 1 and changes nothing.
 
 .. table:: Table 6.1 Register map
 
-   =======  ==========  ======  ============  ==============================================
+   =======  ==========  ======  ============  =======================================================
    Address  Name        Access  Reset         Fields
-   =======  ==========  ======  ============  ==============================================
-   0x000    ``ID``      RO      0x584C5501    identification
-   0x004    ``CTRL``    RW      0x00000001    [0] ``ENABLE``: the core accepts operations
+   =======  ==========  ======  ============  =======================================================
+   0x000    ``ID``      RO      0x584C5501    [31:0] identification
+   0x004    ``CTRL``    RW      0x00000001    [0] ``ENABLE``: at 1 the core accepts operations, at 0 it
+                                              ignores operations and beats and empties its queue
+                                              (sections 5.1 to 5.3)
    0x008    ``STATUS``  RW1C    0x00000000    [7:0] status bits of Table 5.1
    0x00C    ``SYNC``    RO      0x00000000    [0] ``BUSY``: a transfer to the core is open
    0x010    ``PARAM``   RO      ENTRIES       [3:0] entries per lane
-   =======  ==========  ======  ============  ==============================================
+   =======  ==========  ======  ============  =======================================================
 
-Every access takes no wait state, so ``apb_pready`` is 1 in each access
-phase while the APB logic is out of reset.
+Bits outside the listed fields read 0, and writes to them are ignored. Every
+access takes no wait state, so ``apb_pready`` is 1 in each access phase while
+the APB logic is out of reset.
 
 6.2 Transfers to the core
 -------------------------
 
-The core holds its own copy of ``CTRL``. A write to ``CTRL``, or a write of
-ones to ``STATUS``, opens a request and acknowledge transfer that carries the
-whole of ``CTRL`` and the bits to clear into the core. ``SYNC.BUSY`` is 1
-from the write until the transfer has closed. Writes made while a transfer is
-open are carried by the next one, and clear bits accumulate until then. A
-clear does not remove an error that sets the same bit in the same cycle.
+The core holds its own copy of ``CTRL``. A write to ``CTRL``, or a write with
+a one in ``STATUS[7:0]``, opens a request and acknowledge transfer that
+carries the whole of ``CTRL`` and the bits to clear into the core.
+``SYNC.BUSY`` is 1 from the write until the transfer has closed. Writes made
+while a transfer is open are carried by the next one, and clear bits
+accumulate until then. A clear does not remove an error that sets the same
+bit in the same cycle.
 
-``STATUS`` reads the core's bits through a two-stage synchronizer, so a read
-shows bits set in the core up to four ``pclk`` cycles earlier. Once
-``SYNC.BUSY`` reads 0 after a clear, ``STATUS`` reflects the clear.
+With ``clk`` at 889 ps, and apart from writes that wait for the resend after
+a reset (section 7.1), the core takes the transfer that carries a write within
+two ``pclk`` cycles of the write, or within seven when a transfer was open at
+the write. ``SYNC.BUSY`` reads 0 in access phases that end eight or more
+``pclk`` cycles after the last write, or 13 or more when a transfer was open
+at that write.
+
+``STATUS`` reads the core's bits through a two-stage synchronizer. A read
+shows every bit set at least four ``pclk`` cycles before the edge that ends
+its access phase. An error sets its bit at the ``clk`` edge that samples it,
+and ``CONFLICT`` at the edge that begins the cycle in which both results are
+due. Once ``SYNC.BUSY`` reads 0 after a clear, ``STATUS`` reflects the clear.
 
 7 Resets
 ========
@@ -392,25 +413,41 @@ shows bits set in the core up to four ``pclk`` cycles earlier. Once
 7.1 Reset effects
 -----------------
 
-Each reset is asserted asynchronously and released synchronously in its own
-domain. Its effects are given in Table 7.1.
+Each reset may be asserted at any time. The logic of each domain enters reset
+at the third edge of its clock after the fall and leaves it as section 7.2
+gives. The effect of each reset alone is given in Table 7.1.
 
 .. table:: Table 7.1 Effect of each reset alone
 
    ===========  ================================================================
    Reset        Effect
    ===========  ================================================================
-   ``rst_n``    Empties the queue, drops every operation in flight (no result or
-                value appears for it), clears ``STATUS`` in the core, returns the
+   ``rst_n``    Empties the queue, drops every operation still in flight when the
+                reset takes effect, clears ``STATUS`` in the core, returns the
                 core's ``CTRL`` copy to its reset value and forgets the last beat
-                tag. The APB registers keep their values, and an open transfer is
-                abandoned. After both resets have ended, ``CTRL`` is sent again.
+                tag. Results due before then are delivered. The APB registers keep
+                their values, and an open transfer is abandoned with the clears
+                that it carries. After both resets have ended, ``CTRL`` is sent
+                again.
    ``presetn``  Returns ``CTRL`` to its reset value and abandons an open
                 transfer and its pending clears. The core keeps running with its
                 copy of ``CTRL`` and its status bits. After both resets have
                 ended, ``CTRL`` is sent again, so the core's copy ends equal to
                 the APB register.
    ===========  ================================================================
+
+The resend opens at E5 of ``pclk``, with E1 counted as in section 7.2 from
+the rise of the reset, or of the later one when both were low, and the core
+takes it within two ``pclk`` cycles. Until then the core's copy of ``CTRL``
+keeps its reset value after ``rst_n``, or its old value after ``presetn``
+alone, and ``SYNC.BUSY`` reads 1.
+
+A ``STATUS`` write made while ``rst_n`` alone is low, or after it rises and
+before the resend opens, completes normally. Its clear is kept and carried by
+the resend, and it acts on the bits set when the core takes the resend. A
+clear sampled at the first ``pclk`` edge after ``rst_n`` falls can open a
+transfer that the reset then abandons, and the reset itself clears
+``STATUS`` in the core.
 
 Register-file contents survive either reset, except that an entry named by a
 W0 or W1 write of an operation in flight when ``rst_n`` falls is undefined
@@ -421,12 +458,15 @@ afterwards.
 
 Each reset must be held low for at least 40 ns, with both clocks running.
 
-Let E1 be the first rising edge of ``clk`` at least 100 ps after ``rst_n``
-rises. Operations and beats sampled at E4 or earlier are ignored, and those
-sampled at E5 and later are accepted. ``res_valid`` and ``red_valid`` are 0
-from 4 ``clk`` cycles after ``rst_n`` falls until an accepted operation
-delivers a result.
+After a reset rises, E1 is the first rising edge of the named clock at least
+100 ps after the rise. An edge less than 100 ps after the reset rises may
+count as E1.
 
-Likewise, with E1 the first rising edge of ``pclk`` at least 100 ps after
-``presetn`` rises, ``apb_pready`` is 0 in access phases sampled up to E4 and
-1 from E5 on. While ``rst_n`` alone is low the APB port keeps working.
+Operations and beats sampled at E4 of ``clk`` after ``rst_n`` rises, or
+earlier, are ignored, and those sampled at E5 and later are accepted.
+``res_valid`` and ``red_valid`` are 0 from 4 ``clk`` cycles after ``rst_n``
+falls until an accepted operation delivers a result.
+
+After ``presetn`` rises, ``apb_pready`` is 0 in access phases sampled up to
+E4 of ``pclk`` and 1 from E5 on. While ``rst_n`` alone is low the APB port
+keeps working.

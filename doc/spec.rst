@@ -589,9 +589,9 @@ the 485 ps output budget.
 --------------------------
 
 The APB registers of the interface specification, section 6, live in the
-``pclk`` domain. A write to ``CTRL`` or a write of ones to ``STATUS`` opens a
-four-phase request and acknowledge transfer. The data (``CTRL`` and the bits
-to clear) is held stable while the request is high, and the request and the
+``pclk`` domain. A write to ``CTRL`` or a write with a one in
+``STATUS[7:0]`` opens a four-phase request and acknowledge transfer. The
+data (``CTRL`` and the bits to clear) is held stable while the request is high, and the request and the
 acknowledge each cross through ``xlu_sync``. The core keeps its own ``CTRL``
 copy and its ``STATUS`` bits as levels in the ``clk`` domain, and each bit is
 read in ``pclk`` through ``xlu_sync``. When both domains are out of reset after
@@ -632,9 +632,9 @@ The modes are given in Table 8.2.
 8.2 Resets
 ----------
 
-Each domain has its own active-low reset, asserted asynchronously. Four
-``xlu_reset_sync`` instances bring ``rst_n`` and ``presetn`` into both
-domains. Each clears two stages asynchronously and releases them on the
+Each domain has its own active-low reset, which may be asserted at any
+time. Four ``xlu_reset_sync`` instances bring ``rst_n`` and ``presetn``
+into both domains. Each clears two stages asynchronously and releases them on the
 clock, and two plain stages follow, so both the assertion and the release
 reach the synchronous-reset logic on the clock. A reset of one domain resets
 that domain's logic and, through its copy in the other domain, the other end
@@ -653,7 +653,9 @@ cycles after the first accepted operation at E5.
 
 With E1 the first rising edge at least 100 ps after the reset rises, the
 clearing stages release at E1 and E2 and the plain stages at E3 and E4, so
-the logic leaves reset after E4 and accepts its first transfer at E5. On
+the logic leaves reset after E4 and accepts its first transfer at E5. An edge
+less than 100 ps after the reset rises may count as E1, because the first
+clearing stage can take the release at any edge after the rise. On
 assertion the plain stages pass the reset at the first and second edges, and
 the logic is in reset from the third edge. ``res_valid`` and ``red_valid``
 are therefore 0 within 4 ``clk`` cycles of ``rst_n`` falling.

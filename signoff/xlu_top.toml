@@ -92,7 +92,7 @@ reason = "write data above the widest writable field, STATUS [7:0] (Tamarack-XLU
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-reason = "asynchronous resets, each brought into both domains by a synchronizer that asserts at once and releases on the clock (Tamarack-XLU specification, section 8.2)"
+reason = "asynchronous resets, each brought into both domains by a synchronizer and two plain stages, so that the logic enters reset at the third edge of its clock after the fall and leaves it after the fourth edge after the rise (Tamarack-XLU design specification, sections 8.2 and 8.3)"
 
 [[crossing]]
 scheme = "synchroniser"
