@@ -430,10 +430,11 @@ gives. The effect of each reset alone is given in Table 7.1.
                 that it carries. After both resets have ended, ``CTRL`` is sent
                 again.
    ``presetn``  Returns ``CTRL`` to its reset value and abandons an open
-                transfer and its pending clears. The core keeps running with its
-                copy of ``CTRL`` and its status bits. After both resets have
-                ended, ``CTRL`` is sent again, so the core's copy ends equal to
-                the APB register.
+                transfer and its pending clears, unless the core took that
+                transfer before the reset took effect in it. The core keeps
+                running with its copy of ``CTRL`` and its status bits. After
+                both resets have ended, ``CTRL`` is sent again, so the core's
+                copy ends equal to the APB register.
    ===========  ================================================================
 
 The resend opens at E5 of ``pclk``, with E1 counted as in section 7.2 from
