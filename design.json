@@ -69,6 +69,7 @@
       "+test=errors",
       "+test=ordering",
       "+test=apb",
+      "+test=enable",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -25,8 +25,9 @@ def wave_of(tag):
     return [(tag << 16 | lane) & WORD for lane in range(LANES)]
 
 
-def run(traffic, cycles, model=None, low=()):
+def run(traffic, cycles, model=None, low=(), transfers=None):
     model = model or XluTop()
+    transfers = transfers or {}
     operations = {}
     beats = {}
     for operation, op_cycle, beat_cycle, data in traffic:
@@ -37,7 +38,8 @@ def run(traffic, cycles, model=None, low=()):
     outputs = []
     for cycle in range(cycles):
         rst_n = 0 if cycle in low else 1
-        outputs.append(model.step(operations.get(cycle), beats.get(cycle), rst_n))
+        outputs.append(model.step(operations.get(cycle), beats.get(cycle), rst_n,
+                                  transfers.get(cycle)))
     return model, outputs
 
 
@@ -333,10 +335,74 @@ def test_enable_and_status_clear():
 
     model = XluTop()
     model.step(beat=Beat(3, wave_of(3)))
-    model.step(beat=Beat(4, wave_of(4)), status_clear=ORPHAN_BEAT)
+    model.step(beat=Beat(4, wave_of(4)), transfer=Transfer(clear=ORPHAN_BEAT))
     assert model.status == ORPHAN_BEAT
-    model.step(status_clear=ORPHAN_BEAT)
+    model.step(transfer=Transfer(clear=ORPHAN_BEAT))
     assert model.status == 0
+
+
+def test_disable_drops_queued_operations():
+    # The scan's beat comes in the cycle that takes ENABLE 0, so it runs on.
+    # The rotate behind it stays queued and its beat comes while ENABLE is 0.
+    scan = Operation(15, FAMILY_INCLUSIVE << 3 | COMBINE_ADD, load_en=1)
+    traffic = [(scan, 1, 6, [1] * LANES),
+               (rotate_one(0), 4, 9, wave_of(0)),
+               (rotate_one(1), 14, 16, wave_of(1)),
+               (rotate_one(2), 15, 17, wave_of(2))]
+    transfers = {6: Transfer(enable=0), 11: Transfer(enable=1)}
+    model, outputs = run(traffic, 30, transfers=transfers)
+    delivered = results(outputs)
+    assert [(cycle, tag) for cycle, tag, _ in delivered] == [(22, 15), (24, 1), (25, 2)]
+    assert delivered[1][2] == wave_of(1)[1:] + wave_of(1)[:1]
+    assert model.status == 0
+
+
+def test_disable_forgets_last_beat():
+    # ten operations with their beats while ENABLE is 0, then four more
+    traffic = [(rotate_one(15), 0, 2, wave_of(15))]
+    traffic += [(rotate_one(tag), 6 + tag, 8 + tag, wave_of(tag)) for tag in range(10)]
+    traffic += [(rotate_one(tag), 14 + tag, 16 + tag, wave_of(tag)) for tag in range(10, 14)]
+    transfers = {4: Transfer(enable=0), 20: Transfer(enable=1)}
+    model, outputs = run(traffic, 45, transfers=transfers)
+    assert [(cycle, tag) for cycle, tag, _ in results(outputs)] == [
+        (10, 15), (34, 10), (35, 11), (36, 12), (37, 13)]
+    assert model.status == 0
+
+
+def test_clear_through_core_reset():
+    # rst_n low in cycles 20 to 64, an orphan beat at E6 (cycle 70), and the
+    # pclk copy of rst_n out of reset from cycle 100, when the resend goes
+    for written, apb_reset in ((None, False), (30, False), (67, False), (30, True)):
+        model = XluTop()
+        port = ConfigPort()
+        taken = []
+        for cycle in range(120):
+            if cycle == 20:
+                port.core_reset()
+            if cycle == 100:
+                port.core_release()
+            if cycle == written:
+                port.write_status(0xFF)
+            if apb_reset and cycle == 40:
+                port.apb_reset()
+            beat = Beat(5, wave_of(5)) if cycle == 70 else None
+            transfer = port.send()
+            if transfer:
+                taken.append(cycle)
+            model.step(beat=beat, rst_n=int(not 20 <= cycle < 65), transfer=transfer)
+        dropped = written is None or apb_reset
+        assert taken == [0, 100]
+        assert model.status == (ORPHAN_BEAT if dropped else 0), (written, apb_reset)
+
+    model = XluTop()
+    model.step(rst_n=0)
+    model.step()
+    try:
+        model.step(transfer=Transfer())
+    except ModelError as error:
+        assert "in reset" in str(error)
+    else:
+        raise AssertionError("transfer taken in reset")
 
 
 # ----------------------------------------------------------------------------

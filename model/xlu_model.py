@@ -337,6 +337,58 @@ def evaluate(operation, source, merge):
 
 
 # ----------------------------------------------------------------------------
+# Configuration transfer
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Transfer:
+    enable: int = 1
+    clear:  int = 0
+
+
+# The APB end, counted in whole transfers. Clears written while the core end
+# is in reset wait for the resend that follows it, and only the APB reset
+# drops them.
+class ConfigPort:
+
+    def __init__(self):
+        self.ctrl = 1
+        self.clear = 0
+        self.pending = True
+        self.core_in_reset = False
+
+    def write_ctrl(self, value):
+        self.ctrl = value & 1
+        self.pending = True
+
+    def write_status(self, value):
+        if value & 0xFF:
+            self.clear |= value & 0xFF
+            self.pending = True
+
+    # rst_n as its pclk copy sees it
+    def core_reset(self):
+        self.core_in_reset = True
+        self.pending = True
+
+    def core_release(self):
+        self.core_in_reset = False
+
+    def apb_reset(self):
+        self.ctrl = 1
+        self.clear = 0
+        self.pending = True
+
+    def send(self):
+        if self.core_in_reset or not self.pending:
+            return None
+        transfer = Transfer(self.ctrl, self.clear)
+        self.clear = 0
+        self.pending = False
+        return transfer
+
+
+# ----------------------------------------------------------------------------
 # Port model of xlu_top
 # ----------------------------------------------------------------------------
 
@@ -395,7 +447,9 @@ class XluTop:
 
     # The call for cycle c returns the registered outputs sampled at edge c, so a
     # permute beat given in the call for cycle c shows on res_ in the call for c + 8.
-    def step(self, operation=None, beat=None, rst_n=1, status_clear=0):
+    # A transfer given for cycle c is taken by the core at edge c: its clears act
+    # against errors of that cycle, and its ENABLE holds from cycle c + 1.
+    def step(self, operation=None, beat=None, rst_n=1, transfer=None):
         ports = self.ports
 
         # reset synchronizer, asynchronous clear
@@ -412,11 +466,16 @@ class XluTop:
                            res_mask=ports.res_mask, red_tag=ports.red_tag,
                            red_data=ports.red_data)
         if in_reset:
+            if transfer is not None:
+                raise ModelError("the core end takes no transfer in reset")
             self.clear_core()
         else:
-            self.status &= ~status_clear
+            if transfer is not None:
+                self.status &= ~transfer.clear
             self.pipeline()
             self.pair(operation, beat)
+            if transfer is not None:
+                self.enable = transfer.enable
         self.cycle += 1
         return ports
 
@@ -475,9 +534,13 @@ class XluTop:
     # Queue and tag pairing
     # ------------------------------------------------------------------------
 
+    # While ENABLE is 0 the queue stays empty and no beat is remembered, as
+    # after a core reset, and the operations already paired run on.
     def pair(self, operation, beat):
         if not self.enable:
-            operation = beat = None
+            self.queue = []
+            self.last_tag = None
+            return
         start = self.queue
         queue = list(start)
 

@@ -470,8 +470,9 @@ module xlu_tb;
 
   task automatic clear_status(input logic [7:0] bits);
     apb_write(ADDRESS_STATUS, {24'd0, bits});
+    model.request_clear(bits);
     wait_not_busy("STATUS clear");
-    model.clear_status(bits);
+    model.transfer_closed();
   endtask
 
   task automatic check_and_clear(input string where);
@@ -526,6 +527,7 @@ module xlu_tb;
   task automatic apb_reset_assert();
     presetn  = 1'b0;
     apb_ctrl = 32'h1;
+    model.apb_reset();
   endtask
 
   task automatic apb_reset_release(output longint first);
@@ -1160,18 +1162,16 @@ module xlu_tb;
     apb_expect(ADDRESS_SYNC, 32'h1, "CTRL write");
     wait_not_busy("CTRL write");
     apb_expect(ADDRESS_CTRL, 32'h0, "CTRL written");
-    model.enabled = 1'b0;
-
-    // Traffic is ignored while ENABLE is 0. Its beats repeat the last tag, so
-    // keeping an ignored beat's tag would change nothing.
+    model.set_enable(1'b0);
     traffic_while_disabled();
     apb_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
     wait_not_busy("CTRL write");
     apb_expect(ADDRESS_CTRL, 32'h1, "CTRL written");
-    model.enabled = 1'b1;
+    model.set_enable(1'b1);
     load_entries();
     stream(40, 3);
     check_status("ENABLE off and on");
+    traffic_past_last_beat();
 
     // status clear, one bit of two, and clears that accumulate
     sync_clk();
@@ -1184,9 +1184,11 @@ module xlu_tb;
     clear_status(8'h08);
     check_status("ORPHAN_BEAT cleared");
     apb_write(ADDRESS_STATUS, 32'h02);
+    model.request_clear(8'h02);
     apb_write(ADDRESS_STATUS, 32'h20);
+    model.request_clear(8'h20);
     wait_not_busy("accumulated clears");
-    model.clear_status(8'h22);
+    model.transfer_closed();
     check_status("accumulated clears");
 
     // errors go on through a clear, so the bit stays set
@@ -1219,22 +1221,196 @@ module xlu_tb;
     check_and_clear("apb");
   endtask
 
+  // Traffic is ignored while ENABLE is 0, both in tag order and stray, and
+  // the tags after it go on from the last one sent.
   task automatic traffic_while_disabled();
+    longint at;
+    sync_clk();
+    at = cycle + 3;
+    for (int j = 0; j < 4; j++)
+      stimulus.send(stimulus.random_operation(KIND_PERMUTE), at + j, at + j + 2, stimulus.random_wave(0));
+    stimulus.ignored_traffic(at + 8, at + 20);
+    drain();
+    check_status("ENABLE off");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // enable
+  // ------------------------------------------------------------------------
+
+  task automatic write_enable(input bit value);
+    write_ctrl({31'd0, value});
+    model.set_enable(value);
+  endtask
+
+  // one wave to the end, so the last beat seen is one tag behind the next
+  task automatic last_beat_behind();
+    stream(1, 2);
+    if (!model.last_beat_valid || model.last_beat_tag != stimulus.next_tag - 4'd1)
+      fail("bench leaves no last beat one tag behind");
+  endtask
+
+  // Operations sent while ENABLE is 0, with leads of two and their beats back
+  // to back, eight or more so that a last beat kept from before would make
+  // the next ones late. Four more follow once ENABLE is 1.
+  task automatic traffic_past_last_beat();
+    longint at;
+    int     executed;
+    for (int count = 8; count <= 15; count += (count == 8) ? 2 : 5) begin
+      last_beat_behind();
+      write_enable(1'b0);
+      sync_clk();
+      at = cycle + 3;
+      for (int j = 0; j < count; j++)
+        stimulus.send(stimulus.good_operation(), at + j, at + j + 2, stimulus.random_wave(0));
+      drain();
+      check_status($sformatf("%0d sent while ENABLE is 0", count));
+      write_enable(1'b1);
+
+      sync_clk();
+      at       = cycle + 3;
+      executed = model.executed;
+      for (int j = 0; j < 4; j++)
+        stimulus.send(stimulus.good_operation(), at + j, at + j + 2, stimulus.random_wave(0));
+      drain();
+      if (model.executed - executed != 4)
+        fail($sformatf("bench expects %0d of 4 operations after ENABLE", model.executed - executed));
+      check_no_error($sformatf("4 after %0d sent while ENABLE was 0", count));
+      clear_status(8'hFF);
+    end
+  endtask
+
+  task automatic test_enable();
     operation_t op;
     longint     at;
     logic [3:0] tag;
-    sync_clk();
-    at  = cycle + 3;
-    tag = model.last_beat_valid ? model.last_beat_tag : stimulus.next_tag - 4'd1;
-    for (int j = 0; j < 4; j++) begin
-      op     = stimulus.random_operation(KIND_PERMUTE);
-      op.tag = stimulus.new_tag();
-      stimulus.put_op(at + j, op);
-      stimulus.put_beat(at + j + 2, tag, stimulus.random_wave(0));
+    int         executed;
+
+    load_entries();
+
+    // Operations queued when ENABLE falls are dropped, and their beats come
+    // while it is 0. B and C then follow with leads of two, and 24 more.
+    for (int queued = 1; queued <= 3; queued++) begin
+      last_beat_behind();
+      sync_clk();
+      at  = cycle + 3;
+      tag = stimulus.next_tag;
+      for (int j = 0; j < queued; j++) begin
+        op     = stimulus.good_operation();
+        op.tag = stimulus.new_tag();
+        stimulus.put_op(at + j, op);
+      end
+      wait_cycles(queued + 4);
+      write_enable(1'b0);
+
+      sync_clk();
+      at = cycle + 3;
+      for (int j = 0; j < queued; j++)
+        stimulus.put_beat(at + j, tag + 4'(j), stimulus.random_wave(0));
+      drain();
+      check_status($sformatf("%0d queued, beats while ENABLE is 0", queued));
+      write_enable(1'b1);
+
+      sync_clk();
+      at       = cycle + 3;
+      executed = model.executed;
+      stimulus.send(stimulus.good_operation(), at, at + 2, stimulus.random_wave(0));
+      stimulus.send(stimulus.good_operation(), at + 1, at + 3, stimulus.random_wave(0));
+      void'(stimulus.schedule_stream(24, $urandom_range(2, 4), at + 2));
+      drain();
+      if (model.executed - executed != 26)
+        fail($sformatf("bench expects %0d of 26 operations after ENABLE", model.executed - executed));
+      check_no_error($sformatf("B, C and 24 after %0d queued when ENABLE fell", queued));
+      clear_status(8'hFF);
     end
-    stimulus.next_tag = stimulus.next_tag - 4'd4;
-    drain();
-    check_status("ENABLE off");
+
+    // A scan paired in the cycles before the core takes ENABLE 0 runs on to
+    // its result. The take comes about a pclk cycle after the write ends.
+    for (int n = 0; n < 3; n++) begin
+      sync_clk();
+      op     = stimulus.random_operation(KIND_SCAN);
+      op.tag = stimulus.new_tag();
+      stimulus.put_op(cycle + 3, op);
+      wait_cycles(4);
+      apb_write(ADDRESS_CTRL, 32'h0);
+      stimulus.put_beat(cycle + 2, op.tag, stimulus.random_wave(0));
+      wait_not_busy("CTRL write with a scan paired");
+      model.set_enable(1'b0);
+      drain();
+      write_enable(1'b1);
+      check_no_error("scan paired before ENABLE fell");
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // clears across a core reset
+  // ------------------------------------------------------------------------
+
+  // A STATUS clear written while rst_n is low, or after it rises while its
+  // pclk copy is still in reset, is carried by the resend of CTRL. An orphan
+  // beat at E6 sets the bit to be cleared, and a pass with no clear shows it.
+  task automatic test_clear_in_core_reset();
+    longint  first;
+    int      phase;
+    realtime asserted;
+    realtime released;
+    realtime edge_one;
+    string   where;
+
+    for (int when = 0; when < 3; when++) begin
+      where = when == 0 ? "no clear" : when == 1 ? "clear while rst_n is low" : "clear after rst_n rises";
+      drain();
+      @(posedge clk);
+      do
+        phase = $urandom_range(6, clk_period_ps - 150);
+      while (!release_clear_of_edge((phase + RESET_LENGTH_PS) % clk_period_ps, clk_period_ps));
+      #(phase * 1ps);
+      asserted = $realtime;
+      core_reset_assert();
+
+      // The write starts once rst_n's pclk copy is asserted, two pclk edges
+      // after the fall, and ends before the release.
+      if (when == 1) begin
+        repeat (2) @(posedge pclk);
+        apb_write(ADDRESS_STATUS, 32'hFF);
+        model.request_clear(8'hFF);
+      end
+      if ($realtime < asserted + RESET_LENGTH_PS * 1ps)
+        #(asserted + RESET_LENGTH_PS * 1ps - $realtime);
+      else begin
+        @(posedge clk);
+        #(phase * 1ps);
+      end
+
+      fork
+        begin
+          core_reset_release(first);
+          stimulus.put_beat(first + 5, stimulus.new_tag(), stimulus.random_wave(0));
+        end
+        begin
+          // access phase at pclk E3 after the rise, and rst_n's pclk copy
+          // leaves reset at E4
+          if (when == 2) begin
+            released = $realtime;
+            do
+              @(posedge pclk);
+            while ($realtime - released < 0.1ns);
+            edge_one = $realtime;
+            apb_write(ADDRESS_STATUS, 32'hFF);
+            model.request_clear(8'hFF);
+            if ($realtime - edge_one > 2 * PCLK_PERIOD_PS * 1ps + 2ns)
+              fail("bench writes the clear after pclk E3");
+          end
+        end
+      join
+      drain();
+      wait_not_busy(where);
+      model.transfer_closed();
+      if (model.status_set != (when == 0 ? 8'h08 : 8'h00))
+        fail($sformatf("%s: bench expects STATUS %h", where, model.status_set));
+      check_status(where);
+      clear_status(8'hFF);
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1306,7 +1482,7 @@ module xlu_tb;
           if (core) begin
             // ignored traffic once the reset has reached the core
             wait_cycles(6);
-            stimulus.traffic_in_reset(cycle + 3, cycle + RESET_LENGTH_PS / clk_period_ps - 8);
+            stimulus.ignored_traffic(cycle + 3, cycle + RESET_LENGTH_PS / clk_period_ps - 8);
             #(asserted + RESET_LENGTH_PS * 1ps - $realtime);
             core_reset_release(first);
             if (!disable_core)
@@ -1330,6 +1506,7 @@ module xlu_tb;
       join
       drain();
       wait_not_busy($sformatf("pass %0d after reset", pass));
+      model.transfer_closed();
       repeat (6) @(posedge pclk);
       apb_expect(ADDRESS_CTRL, apb_ctrl, $sformatf("pass %0d after reset", pass));
       check_status($sformatf("pass %0d after reset", pass));
@@ -1337,10 +1514,10 @@ module xlu_tb;
       // the core copy ends equal to CTRL
       if (disable_core || (apb_ctrl == 32'h0)) begin
         repeat (8) @(posedge pclk);
-        model.enabled = 1'b0;
+        model.set_enable(1'b0);
         traffic_while_disabled();
         write_ctrl(32'h1);
-        model.enabled = 1'b1;
+        model.set_enable(1'b1);
       end
 
       // Traffic runs ahead of the next APB write, because that write sends
@@ -1492,7 +1669,11 @@ module xlu_tb;
       "errors":     test_errors();
       "ordering":   test_ordering();
       "apb":        test_apb();
-      "reset_core": test_reset(1'b1, 1'b0);
+      "enable":     test_enable();
+      "reset_core": begin
+        test_reset(1'b1, 1'b0);
+        test_clear_in_core_reset();
+      end
       "reset_apb":  test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "cases":      test_cases();

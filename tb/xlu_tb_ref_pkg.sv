@@ -253,6 +253,8 @@ package xlu_tb_ref_pkg;
     int          removed_previous;
     logic [7:0]  status_set;
     logic [7:0]  status_maybe;
+    logic [7:0]  pending_clear;
+    logic [7:0]  uncertain_clear;
 
     int          executed;
     int          discarded;
@@ -273,6 +275,8 @@ package xlu_tb_ref_pkg;
       removed_previous = 0;
       status_set       = 8'h00;
       status_maybe     = 8'h00;
+      pending_clear    = 8'h00;
+      uncertain_clear  = 8'h00;
       executed         = 0;
       discarded        = 0;
       dropped          = 0;
@@ -527,6 +531,13 @@ package xlu_tb_ref_pkg;
       while (flight.size() > 0 && flight[0].beat + SCAN_LATENCY < now)
         void'(flight.pop_front());
 
+      // While ENABLE is 0 the queue stays empty and no beat is remembered,
+      // as after a core reset. Operations paired before run on.
+      if (!enabled) begin
+        queue.delete();
+        last_beat_valid = 1'b0;
+      end
+
       // pairing against the queue at the start of the cycle
       accepting       = enabled && now >= accept_from;
       queued_at_start = queue.size();
@@ -567,6 +578,7 @@ package xlu_tb_ref_pkg;
       enabled          = 1'b1;
       accept_from      = 64'h7FFF_FFFF_FFFF_FFFF;
       ignore_until     = now + 4;
+      hold_pending_clear();
     endfunction
 
     function void core_release(longint first_edge);
@@ -576,6 +588,37 @@ package xlu_tb_ref_pkg;
     function void clear_status(logic [7:0] bits);
       status_set   = status_set & ~bits;
       status_maybe = status_maybe & ~bits;
+    endfunction
+
+    // core copy of CTRL.ENABLE, once its transfer has closed
+    function void set_enable(bit value);
+      enabled = value;
+    endfunction
+
+    // Clears wait in the APB domain until a transfer carries them. Those
+    // written while the core end is in reset go with the resend after it.
+    function void request_clear(logic [7:0] bits);
+      pending_clear = pending_clear | bits;
+    endfunction
+
+    // A clear still pending when a reset falls may already be on its way in
+    // a transfer that the reset abandons, so whether it acts is left open.
+    function void hold_pending_clear();
+      uncertain_clear = uncertain_clear | pending_clear;
+      pending_clear   = 8'h00;
+    endfunction
+
+    function void apb_reset();
+      hold_pending_clear();
+    endfunction
+
+    // SYNC.BUSY has read 0, so every clear written before has acted
+    function void transfer_closed();
+      clear_status(pending_clear);
+      status_maybe    = status_maybe | (status_set & uncertain_clear);
+      status_set      = status_set & ~uncertain_clear;
+      pending_clear   = 8'h00;
+      uncertain_clear = 8'h00;
     endfunction
 
     function bit idle();

@@ -235,7 +235,7 @@ package xlu_tb_stimulus_pkg;
     endfunction
 
     // ignored traffic while the core is held
-    function void traffic_in_reset(longint from, longint last);
+    function void ignored_traffic(longint from, longint last);
       operation_t op;
       for (longint at = from; at <= last; at++) begin
         if ($urandom_range(0, 1)) begin
