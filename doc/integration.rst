@@ -150,7 +150,10 @@ alone is low the core keeps running with its copy of ``CTRL``. After both
 resets have ended the unit sends ``CTRL`` to the core again (interface
 specification, section 7.1), and ``SYNC.BUSY`` reads 1 until that transfer
 has closed. ``CTRL.ENABLE`` resets to 1, so the core accepts operations from
-E5 without an APB write.
+E5 without an APB write. Where software holds ``CTRL.ENABLE`` at 0 across
+``rst_n``, the scheduler must send nothing until ``SYNC.BUSY`` reads 0 after
+the reset, because the core runs with ``ENABLE`` at 1 until it takes the
+resend and then empties its queue without status.
 
 Register-file contents are not reset. Software or the scheduler must write an
 entry before an operation reads it.
