@@ -1384,6 +1384,12 @@ is listed in Table 13.1 with that reason.
                                                          ``opnd_tag`` into the
                                                          decode and settings
                                                          copies of every column
+   1642b66   queue emptied and last beat forgotten       failing bench tests (runs
+             while ``CTRL.ENABLE`` is 0; STATUS clears   enable, apb and
+             kept through the core's reset and carried   reset_core): operations
+             by the resend of ``CTRL``                   lost after a disable, and
+                                                         clears written near
+                                                         ``rst_n`` lost
    ========  ==========================================  ===========================
 
 The second change gives each column c of tiles (tiles c, c + 4, c + 8 and
