@@ -19,8 +19,9 @@ sign-off excerpts `signoff_xlu_tile.txt` (T23), `signoff_xlu_top.txt`
 (P13), `signoff_xlu_top_p15.txt` (P15) and the release run's
 `release_xlu_tile.txt` (R1), the flat timing `flat_timing.txt`, the
 insertion and skew report `clock_insertion.txt`, the project checks
-`checks_final.txt` (T23 with P13), and the routed top's picture
-`xlu_top_routed.png` (P13)).
+`checks_final.txt` (T23 with P13), the routed top's picture
+`xlu_top_routed.png` (P13), and P24's sign-off `signoff_xlu_top_p24.txt`
+with its pictures `xlu_top_placed_p24.png` and `xlu_top_routed_p24.png`).
 
 ## Status
 
@@ -28,6 +29,33 @@ Release 1.0 is cut from commit `a13e56d` by the release run R1: `make
 signoff SIGNOFF_FLAGS=--release` on a clean clone, with an empty home
 folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
 
+- Since release 1.0 the top's control RTL has changed once (`1642b66`):
+  the operation queue is emptied and the last beat tag forgotten while
+  `CTRL.ENABLE` is 0, and STATUS clears written while the core is in reset
+  are carried by the resend of `CTRL`. The bench's new tests (runs
+  `enable`, `apb` and `reset_core`) fail on the RTL before it and pass on
+  it, with coverage at 100% and no surviving mutant. R1's top and every
+  top run up to P23 were laid out from the earlier RTL, so the top figures
+  below describe that top, and the top views in `views/` are still R1's.
+  The top's first layout of the current RTL is P24 (runs/index.rst 3.54
+  and 3.55, `runs/signoff_xlu_top_p24.txt`), built by make from an empty
+  build folder with P23's flow unchanged, whose views are now committed.
+  Its sign-off gives SIGNOFF FAIL: setup -107.0 ps at SS (292 endpoints,
+  TNS -9.82 ns, the beat tag into the columns' outcome flops) and hold
+  -11.2 ps at FF (the reduction return's stage registers), port skew
+  48.7 ps against 44.45 ps, and the routing check's 2 spacing markers
+  between top nets and tiles 2 and 4 and 7 M6 markers beside
+  `clock_feed_0_out`, the trunk net that the ECO's route laid again;
+  27 checks pass (DRC in the deck's 423 windows, LVS, IR 1.88% VDD and
+  2.00% VSS, bench, coverage, mutants, equivalence and `rebuilt` among
+  them), and the faults check's flat runs on the good pair miss (func SS
+  setup -80.0 ps, hold -49.7 ps, insertion 518.4 to 647.1 ps with
+  128.7 ps of skew). The cause of P24's timing, worse than P23's, is the top's own
+  clock tree, 60 to 130 ps later after routing than balanced at the tree
+  stage on placement parasitics (3.54).
+- The tile's RTL and flow did not change. Rebuilt by make on a new
+  machine beside P24, it signs off again with SIGNOFF PASS, 30 checks
+  passing and every figure equal to T23's (runs/index.rst 3.54).
 - The lane tile is signed off. R1 rebuilt it by make in 72 minutes and
   signed it off under the release bars in 15: SIGNOFF PASS, 30 checks
   passing, `rebuilt` 4 of 4 on the committed views, every figure equal to
@@ -107,14 +135,18 @@ folder and nothing else running (runs/index.rst 3.43, doc/release.rst).
   passes every hold item. R1 stays the record until P23 is signed off in
   full.
 
-The RTL was frozen at commit `d8e6eff` and changed four times since, at
-`2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60`, with their reasons from the
-top's runs (specification section 13).
+The RTL was frozen at commit `d8e6eff` and changed five times since: at
+`2b6eaa8`, `fef2aa1`, `ade2364` and `0a54c60` with their reasons from the
+top's runs, and at `1642b66` with failing bench tests as its reason
+(specification section 13).
 
 The targets against the measured figures are given below. Tile figures come
 from the release run R1, which rebuilt T23 identically (runs/index.rst 3.40
-and 3.43); top figures from R1's release sign-off (`runs/release_xlu_top.txt`)
-and, where better, from P13 and P15 with T23 (`runs/signoff_xlu_top.txt`,
+and 3.43), as did P24's build; top figures of the current RTL from the
+sign-off of P24, built by make from the RTL and flow of commit `1642b66`
+(`runs/signoff_xlu_top_p24.txt`), and of the
+earlier RTL from R1's release sign-off (`runs/release_xlu_top.txt`) and,
+where better, from P13 and P15 with T23 (`runs/signoff_xlu_top.txt`,
 `runs/signoff_xlu_top_p15.txt`); flat figures from the sign-off's faults run
 on R1 and from `scripts/flat_timing.py` on T23 with P13
 (`runs/flat_timing.txt`). Release commit `a13e56d`.
@@ -125,9 +157,9 @@ on R1 and from `scripts/flat_timing.py` on T23 with P13
 | Hold, tile | no violation | +27.4 ps SS, +16.1 ps TT, +5.8 ps FF, the same in shift | T23 sign-off | met |
 | Shift, tile | 100 MHz | setup +915 ps at SS, hold as in function | T23 sign-off | met |
 | Tile clock | planned tree, 230 ps, 40 ps spread | latency 204.7 ps, skew 48.4 ps at SS, port skew 29.3 ps, slew 44.0 ps at TT (sign-off) | T23 | latency met; spread missed by 8.4 ps against its 40 ps share of the skew budget (specification Table 10.9) |
-| Top clock | clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps | R1: one pin at 96.8 ps, port skew passes; P19: slew passes, port skew 55.6 ps on one register; P15: one pin at 97 ps, port skew 55.5 ps; P13: 107 pins up to 153.8 ps | R1 release sign-off, P19 sign-off | open (slew in R1, port skew in P19) |
-| Core clock, top | 889 ps at SS | R1: setup -60.9 ps at SS (190 of 27,044 endpoints, TNS -2.97 ns), column 3's outcome registers into tile 15; +104.6 ps TT, +161.1 ps FF; shift +694.0 ps SS; best: -39.3 ps (P13) | R1 release sign-off, P13 | open |
-| Hold, top | no violation | +13.6 ps SS, +11.4 ps TT, +8.2 ps FF in both modes | R1 release sign-off | met |
+| Top clock | clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps | P24: slew passes, port skew 48.7 ps at SS (55 of 1,235 port registers over, the queue's slots early of the mean); earlier RTL: R1 one pin at 96.8 ps, port skew passes; P19 slew passes, port skew 55.6 ps | P24 sign-off, R1 release sign-off | open (port skew in P24) |
+| Core clock, top | 889 ps at SS | P24 (current RTL): setup -107.0 ps at SS (292 of 27,033 endpoints, TNS -9.82 ns), the beat tag into the columns' outcome flops; earlier RTL: R1 -60.9 ps at SS (190 endpoints, TNS -2.97 ns), +104.6 ps TT, +161.1 ps FF; best -39.3 ps (P13) | P24 sign-off, R1 release sign-off, P13 | open |
+| Hold, top | no violation | P24: -11.2 ps at FF in both modes (33 endpoints, the reduction return's stage registers); earlier RTL: R1 +13.6 ps SS, +11.4 ps TT, +8.2 ps FF | P24 sign-off, R1 release sign-off | open on P24, met on R1 |
 | Flat timing | no violation | R1, func SS: setup -110.6 ps, hold -11.6 ps (sign-off faults run); T23 with P13: func SS setup -65.5 ps, hold +25.3 ps; FF setup +115.5 ps, hold +5.8 ps; shift passes | R1, T23 with P13 | open |
 | Clock insertion | at most 590 ps, skew 100 ps | R1: 503.4 to 595.6 ps at SS with the derate, skew 92.2 ps (sign-off faults run); T23 with P13: 499.0 to 578.2 ps, skew 79.2 ps; FF 300.2 to 380.9 ps, skew 80.8 ps (`runs/clock_insertion.txt`) | R1, T23 with P13 | missed on R1 by 5.6 ps, met on P13 |
 | Top congestion | no overflow before detailed routing | P13: none (M6 37.8%, M7 45.6%), detailed route without markers after seven passes; P14, P15, P16: none (M6 37.7 to 38.0%, M7 45.5 to 46.5%); P15 without markers after eight passes | P13 to P16 | met |
@@ -144,7 +176,7 @@ on R1 and from `scripts/flat_timing.py` on T23 with P13
 | Channels | at most 12 um | 11.88 um | P10 | met |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV); top 1.88% on VDD, 2.00% on VSS (14.0 mV at tile 8) | R1 release sign-off | met |
 | Power at TT | | tile 11.30 mW (T23); top 218.9 mW with its tiles (P15) | sign-off | |
-| DRC, LVS | clean | tile clean in the deck's windows and LVS clean; top clean in the deck's 423 windows and LVS clean, with 56 M6 and 4 M7 spacing markers of the routing check beside the wide clock feed (R1); P21: routing check, DRC and LVS clean | R1 release sign-off, P21 sign-off | tile met, top met in P21 |
+| DRC, LVS | clean | tile clean in the deck's windows and LVS clean; top (P24) LVS clean, DRC clean in the deck's 423 windows, routing check 1 M2, 1 M3 and 7 M6 spacing markers; earlier RTL: R1 56 M6 and 4 M7 routing markers, P21 routing check, DRC and LVS clean | P24 sign-off, R1, P21 | tile met, top open (routing in P24) |
 | Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,328 or 4,329 and one of 52; every chain shifts on the final netlists of T23 and P13 | `runs/checks_final.txt` | met |
 | Four-state reset | no unknown control output | passes on the synthesized netlists of this RTL | CI | met |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, CI | met |
@@ -161,7 +193,8 @@ register stages) and the delay-oriented mapping at SS.
 - Tile. Signed off (T23). The spread of its own clock tree, 48.4 ps at
   SS, misses its 40 ps share of the skew budget (specification Table
   10.9) by 8.4 ps (pending row `tile_clock_spread`); the unit's 100 ps
-  limit holds. Its setup margin at SS is thin (+2.7 ps, a
+  limit held with it in R1 (92.2 ps) and with P13 (79.2 ps), and P24's
+  own tree takes the flat skew to 128.7 ps. Its setup margin at SS is thin (+2.7 ps, a
   `ctl_select` input into the capture register), and each ECO round's
   partial route can still stop on a pin without access (DRT-1231) and fall
   back to a new global route (runs/index.rst 3.39 and 3.40). Its hand-off
@@ -178,7 +211,15 @@ register stages) and the delay-oriented mapping at SS.
   -98.7 ps against -52.8 ps estimated (P19); guides made on the new grid
   are the next step. The top ECO must run alone: beside a sign-off's drc
   and faults steps it was killed for memory (P21's first start).
-- Top timing. Setup at SS: R1 -60.9 ps at sign-off (column 3's outcome
+- Top clock tree after routing. In P24, the layout of the current RTL,
+  the top's own registers are clocked 60 to 130 ps later after routing
+  than the tree stage balanced them on placement parasitics (540.8 to
+  617.8 ps at SS against 480.7 ps), which sets its setup (-107.0 ps),
+  hold (-11.2 ps) and port skew (48.7 ps) misses (runs/index.rst 3.54).
+  The tree stage is to balance the own registers on global-route or
+  routed parasitics, or aim them earlier by the measured lateness, before
+  the top is laid out again.
+- Top timing on the earlier RTL. Setup at SS: R1 -60.9 ps at sign-off (column 3's outcome
   registers into tile 15's control pins, then the queue head into the
   columns' settings copies); best -39.3 ps (P13). The control's double
   crossing of the die is removed by placement in P23 (DR-49): -41.6 ps in
@@ -209,8 +250,10 @@ register stages) and the delay-oriented mapping at SS.
   and M7 path, as sign-off's DEF of the wiring has it, which makes the
   router's check see sign-off's markers (53 in a strip box of P19 against
   1 without), and routes any net in a marker with the trunk again. That
-  ECO (P21) passes sign-off's routing check with no marker; it stays
-  open only until a run with it becomes the top's record.
+  ECO (P21) passes sign-off's routing check with no marker. P24's ECO
+  laid the trunk net `clock_feed_0_out` again, and the routing check
+  finds 7 M6 markers beside it that the ECO's check along the trunk did
+  not see, besides the 2 markers that its partial route kept.
 - Flat timing and insertion. R1's pair: setup -110.6 ps and hold -11.6 ps
   at SS, insertion 503.4 to 595.6 ps (limit 590) with 92.2 ps of skew; FF
   passes. T23 with P13 remains the best pair (setup -65.5 ps, insertion
