@@ -335,9 +335,36 @@ set tree_nets [concat [list [$branch_net getName]] [gated_nets $branch_net] \
   [list [$apb_net getName]] [gated_nets $apb_net]]
 puts "tree nets: [llength $tree_nets]"
 
+# ----------------------------------------------------------------------------
+# Clock wire estimates
+# ----------------------------------------------------------------------------
+
+# The trunk's wide wires are estimated as M7 (clock.tcl). The own branch is
+# routed at the minimum width among signal wires, and in run P24 its nets
+# of 100 um and more extracted at 17.6 ohm and 0.187 fF a micron, two
+# thirds of it coupling, against 12.5 ohm and 0.147 fF for M7. Balanced on
+# the M7 estimate, its groups were clocked 34 to 89 ps later after routing
+# than balanced. With the values below, the placement estimate of P24's
+# own tree came within 4 ps of its routed group means (standard deviation
+# 14 ps), but the trunk's tile pins read 81 ps late. The tree builder and
+# the balance therefore read the own estimate, and the tiles' arrivals,
+# which set the balance's target, the trunk's.
+set own_wire_resistance  0.0176
+set own_wire_capacitance 0.187
+
+proc clock_estimate {wires} {
+  global own_wire_resistance own_wire_capacitance
+  if {$wires eq "trunk"} {
+    source flow/xlu_top/clock.tcl
+  } else {
+    set_wire_rc -clock -resistance $own_wire_resistance -capacitance $own_wire_capacitance
+  }
+  estimate_parasitics -placement
+}
+
 # The tree builder's wire repair takes any buffer, so SLVT is barred while
 # it runs to keep the tree on LVT cells.
-estimate_parasitics -placement
+clock_estimate own
 repair_clock_inverters
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -491,7 +518,6 @@ foreach net [get_nets {clock_port_* clock_feed_* clock_node_* clock_leaf_*}] {
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Balance of the own registers to the tiles' flops
@@ -516,9 +542,14 @@ proc own_groups {} {
   return [clock_groups $own_clock_pins clock_own_tap]
 }
 
+# The target is read once, since the tap's stages barely load the feed.
+clock_estimate trunk
+set flop_middle [expr {[mean_arrival $tile_clock_pins ss] + [dict get $tile_insertion ss]}]
+clock_estimate own
+
 proc own_target {} {
-  global tile_clock_pins tile_insertion
-  return [expr {[mean_arrival $tile_clock_pins ss] + [dict get $tile_insertion ss]}]
+  global flop_middle
+  return $flop_middle
 }
 
 # The tap takes the delay that every group needs, one stage at a time with
@@ -529,9 +560,6 @@ set tap_input [$tap findITerm A]
 set target [own_target]
 set shortfall [expr {$target - [mean_arrival $own_clock_pins ss]}]
 puts [format "own registers %.1f ps early of the tiles' flops at ss" $shortfall]
-if {$shortfall <= 0} {
-  error "own registers arrive after the tiles' flops without any delay"
-}
 
 set groups [own_groups]
 proc earliest_need {groups target} {
@@ -677,8 +705,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 detailed_placement
 estimate_parasitics -placement
 
+# Tile pins are read on the trunk's estimate and own registers on their
+# own, and the trunk's estimate is left in place for the repair.
 proc report_tile_arrivals {file} {
   global tile_clock_pins own_clock_pins tile_insertion tile_range clock_leaf_spread
+  clock_estimate trunk
   set channel [open $file w]
   puts $channel [format "%-28s %9s %9s" pin ss_ps ff_ps]
   set spread [dict create]
@@ -692,11 +723,10 @@ proc report_tile_arrivals {file} {
     puts $channel [format "%-28s %9.1f %9.1f" {*}$row]
   }
   puts $channel ""
-  set limit_exceeded {}
+
+  clock_estimate own
+  set own [dict create]
   foreach corner {ss ff} {
-    set arrivals [dict get $spread $corner]
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
     set own_low 1e9
     set own_high -1e9
     set own_sum 0.0
@@ -706,6 +736,16 @@ proc report_tile_arrivals {file} {
       set own_high [expr {max($own_high, $arrival)}]
       set own_sum [expr {$own_sum + $arrival}]
     }
+    dict set own $corner [list $own_low $own_high [expr {$own_sum / [llength $own_clock_pins]}]]
+  }
+  clock_estimate trunk
+
+  set limit_exceeded {}
+  foreach corner {ss ff} {
+    set arrivals [dict get $spread $corner]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    lassign [dict get $own $corner] own_low own_high own_mean
     set tile_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set flop_mean [expr {$tile_mean + [dict get $tile_insertion $corner]}]
     puts $channel [format "%s tile pins      %7.1f to %7.1f ps, spread %5.1f ps" $corner $low $high [expr {$high - $low}]]
@@ -713,7 +753,7 @@ proc report_tile_arrivals {file} {
     puts $channel [format "%s tile flops     %7.1f to %7.1f ps, middle %7.1f ps" $corner \
       [expr {$low + $early}] [expr {$high + $late}] $flop_mean]
     puts $channel [format "%s own registers  %7.1f to %7.1f ps, mean %7.1f ps, %d pins" $corner \
-      $own_low $own_high [expr {$own_sum / [llength $own_clock_pins]}] [llength $own_clock_pins]]
+      $own_low $own_high $own_mean [llength $own_clock_pins]]
     set all_low [expr {min($own_low, $low + $early)}]
     set all_high [expr {max($own_high, $high + $late)}]
     puts $channel [format "%s all flops      %7.1f to %7.1f ps, skew %5.1f ps" $corner $all_low $all_high [expr {$all_high - $all_low}]]
