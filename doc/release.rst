@@ -150,11 +150,13 @@ its LVS, which read the final layout, found only the spacing markers of
 5 Hand-off files
 ================
 
-The abstracts and timing models of both levels are committed in
-``views/`` with their generator on each first line: the tile's from T23,
-which R1 rebuilt identically (``rebuilt`` 4 of 4 in the tile's release
-run), and the top's from R1's final database (``rebuilt`` 4 of 4 on R1's
-build, in a run of that check alone). The top's abstract has 4,463 signal
+At tag ``v1.0`` the abstracts and timing models of both levels are
+committed in ``views/`` with their generator on each first line: the
+tile's from T23, which R1 rebuilt identically (``rebuilt`` 4 of 4 in the
+tile's release run), and the top's from R1's final database (``rebuilt`` 4
+of 4 on R1's build, in a run of that check alone). The top's views on the
+main line have since been replaced by those of later layouts, so this
+section and Table 5.2 hold for the tag only. The top's abstract has 4,463 signal
 pins (293 on M6, 4,170 on M7), VDD and VSS on M8 (176 shapes each) and M9
 (43 each), and blockages on M1 to M9. The files that R1 built and that are
 not committed are given in Table 5.1, as ``make handoff-notes`` printed
@@ -180,9 +182,9 @@ TT and FF.
    ``xlu_top_shift.sdc``            1,958,051    e14d47373f26987516a73d912e5f9c7673794e71269c55e5eb02df7a8deaa96a
    ===============================  ===========  ================================================================
 
-The committed views are given in Table 5.2.
+The views committed at the tag are given in Table 5.2.
 
-.. table:: Table 5.2 Committed views
+.. table:: Table 5.2 Views committed at tag v1.0
 
    ===========================  ==========  ====================
    File                         Bytes       Built from
