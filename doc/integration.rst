@@ -24,19 +24,18 @@ interface specification, and the structure in the Tamarack-XLU design
 specification. These notes give what the chip must provide and what it
 receives.
 
-The lane tile is signed off in run T23, and tile figures are that run's. The
-top is not signed off. Two top runs were judged by sign-off together with
-T23. P13 has the best timing, and its figures are quoted for timing, pins,
-clocks and scan. P15 carries the current grid and clock trunk, and its
-figures are quoted for the supply and the open items (Tamarack-XLU run
-records, sections 3.38, 3.40 and 3.42). Flat figures come from T23 with P13.
-The open items are listed in section 13. Release 1.0 (commit ``a13e56d``,
-run R1 from a clean clone) rebuilt the tile identically to T23 and signed
-it off under the release bars. R1's top fails its release sign-off on
-setup (-60.9 ps at SS), one clock pin's slew, the routing check's spacing
-markers beside the clock feed and the flat checks, and passes IR (1.88%
-and 2.00%), DRC, LVS and port skew; its abstract and timing models are the
-committed hand-off views of the top (Tamarack-XLU release notes).
+The lane tile is signed off in run T23, and tile figures are that run's.
+The top is not signed off. Its layout of record of the current RTL is run
+P24, whose abstract and timing models are the committed hand-off views of
+the top and whose open items are listed in section 13 (Tamarack-XLU run
+records, sections 3.54 and 3.55). The figures of later sections name the
+run that measured them. The pin placement, supply grid and scan chains of
+P24 are those of P13 and P15, whose figures are quoted. The clock figures
+of section 2 come from T23 with P13 and do not hold for P24, whose own
+registers are clocked up to 647.1 ps at SS (section 13). Release 1.0 (tag
+``v1.0``, commit ``a13e56d``, release run R1) was cut on the RTL before
+commit ``1642b66``, and its figures are given in the Tamarack-XLU release
+notes.
 
 2 Clocks
 ========
@@ -530,18 +529,19 @@ notes. The tile's abstract and its timing models at SS, TT and FF are
 committed from the signed-off tile (run T23, ``make handoff-tile``), and the
 sign-off's ``rebuilt`` check compares them with the ones built (4 of 4 items
 passed). The abstract check passes on them: 1,446 signal pins on M4 and
-1,252 on M5, VDD and VSS on M5, blockages on M1 to M5. The top's views
-wait for a signed-off top. Its abstract, with the M8 supply pins added, has
-been written and checked on a floorplan database of the top only.
+1,252 on M5, VDD and VSS on M5, blockages on M1 to M5. The top's abstract,
+with the M8 supply pins added, and its timing models are committed from
+P24's final database (``make handoff-top``), which is not signed off, and
+the ``rebuilt`` check of P24's sign-off passes on them (4 of 4).
 
 13 Open items
 =============
 
 The items still open are the rows of the sign-off pending list
-(``signoff/pending``), each named by its row, and are given in Table 13.1.
-Every row belongs to the top or to the flat checks and quotes the release
-run R1, with P13's figure where it is better. The tile has no open row,
-because T23 is signed off.
+(``signoff/pending``), each named by its row, and are given in Table 13.1
+for P24, the top's layout of record. The tile has no open row of the
+sign-off, because T23 is signed off, and its one missed budget is listed
+last.
 
 .. list-table:: Table 13.1 Open items
    :header-rows: 1
@@ -550,29 +550,26 @@ because T23 is signed off.
    * - Pending row
      - Open
    * - ``xlu_top:slack``
-     - Setup -60.9 ps at SS in function (190 of 27,044 endpoints, TNS
-       -2.97 ns), column 3's row outcome registers into tile 15's control
-       pins (release run R1). Hold passes at every corner. P13 reached
-       -39.3 ps.
-   * - ``xlu_top:routing``
-     - 56 M6 and 4 M7 spacing markers in sign-off's rule check between
-       signal wires and the wide clock feed and trunk, where the router
-       counts none (R1).
+     - Setup -107.0 ps at SS in function (292 of 27,033 endpoints, TNS
+       -9.82 ns), the beat tag ``opnd_tag`` into the columns' outcome
+       flops and the queue's decode register. Hold -11.2 ps at FF in both
+       modes (33 endpoints, the reduction return's stage registers).
    * - ``xlu_top:clocks``
-     - Clock-pin slew 96.8 ps at TT against 60 ps on one pin; port skew
-       passes (R1).
+     - Port skew 48.7 ps at SS against 44.45 ps (55 of 1,235 port
+       registers over). Clock-pin slew passes.
+   * - ``xlu_top:routing``
+     - 1 M2 and 1 M3 spacing marker between top nets and tiles 4 and 2,
+       and 7 M6 markers beside the clock trunk net ``clock_feed_0_out``.
    * - ``xlu_top:faults``
      - The flat timing and insertion checks fail on the good pair, so their
        faults cannot be shown to be the only cause of a failure.
    * - ``flat_timing``
-     - R1's pair, function at SS: setup -110.6 ps and hold -11.6 ps; shift
-       hold -10.4 ps at SS; FF passes. T23 with P13: setup -65.5 ps at SS.
+     - Function at SS: setup -80.0 ps and hold -49.7 ps (the sign-off's
+       faults run on P24's pair).
    * - ``clock_insertion``
-     - R1's pair at SS: 503.4 to 595.6 ps against 590 ps, skew 92.2 ps.
-       T23 with P13 passes (section 2.2).
-
-The top as a whole is not signed off. ``make signoff`` from a clean clone
-(release run R1) took 420.8 minutes; it passed for the tile and for the
-project's checks, and failed the top's sign-off, the flat timing and the
-insertion report on the rows above. The top's hand-off views are committed
-from R1's final database.
+     - 518.4 to 647.1 ps at SS against 590 ps, skew 128.7 ps against
+       100 ps (the same run).
+   * - ``tile_clock_spread``
+     - The spread of the tile's own tree is 48.4 ps at SS against its
+       40 ps share of the 100 ps skew limit (Tamarack-XLU design
+       specification, Table 10.9).
