@@ -121,8 +121,9 @@ register stages) and the delay-oriented mapping at SS.
 ## What is open
 
 - Top setup (pending row `xlu_top:slack`). The worst paths of P24 and P25
-  are the beat tag (`opnd_tag`) from its pins at the north-west corner into the columns'
-  outcome flops and the queue's decode and position tag registers. With
+  are the beat tag (`opnd_tag`) from its pins at the north-west corner
+  into the columns' outcome flops and the queue's decode and position tag
+  registers. With
   the own tree balanced as measured (P25), the flow's view after the ECO
   is -91.6 ps, and about 50 ps of it is the 5% derate on two clock
   arrivals near 500 ps.
@@ -134,8 +135,8 @@ register stages) and the delay-oriented mapping at SS.
   spacing markers in P24, and in P25 the net is open (LVS) with two M6
   pieces under the minimum area. A trunk net laid again is not routed again
   with the trunk's rule (`xlu_top:routing`).
-- Port skew (`xlu_top:clocks`). 48.7 ps in P24 against 44.45 ps, the
-  queue's slot registers early of the mean.
+- Port skew (`xlu_top:clocks`). 48.7 ps in P24 and 56.7 ps in P25
+  against 44.45 ps, the queue's slot registers early of the mean.
 - Flat timing and insertion (`flat_timing`, `clock_insertion`,
   `xlu_top:faults`). On P24's pair the sign-off's faults run reads setup
   -80.0 ps, hold -49.7 ps, insertion up to 647.1 ps and 128.7 ps of skew,
