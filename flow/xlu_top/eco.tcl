@@ -52,6 +52,16 @@ proc eco_changed_mark {args} {
   }
 }
 #
+# Nor are the other clock nets. The repair reads the clock arrivals on the
+# routed tree, and a clock net routed again moves them after it: in run
+# P25's ECO 493 of the 895 clock nets were routed again as neighbours, among
+# them clknet_1_0_0_clock_own, so that the FF capture clock of
+# u_reduce_return.g_stage[5] came 18 ps later after the route than the hold
+# repair had read it (+12.0 ps estimated, -16.1 ps at sign-off). In that
+# ECO the wiring of 493 of the 895 clock nets changed. A clock
+# net is routed again only where the repair changed one of its own cells,
+# or where the router rips it up for a marker.
+#
 # Nor are nets with a tile pin. A tile's pins are 96 by 24 nm stubs at its
 # edge, and a routed wire can end on one away from its access point: run
 # P18's ECO stopped three times on g_tile[2].u_tile/net4_out[39] (DRT-1231),
@@ -61,6 +71,7 @@ proc eco_changed_mark {args} {
 proc eco_trunk_neighbours_drop {args} {
   global changed_nets eco_changed_before neighbour_nets
   set dropped 0
+  set clock_nets 0
   set tile_nets 0
   foreach name [dict keys $changed_nets] {
     if {[dict exists $eco_changed_before $name]} {
@@ -73,6 +84,11 @@ proc eco_trunk_neighbours_drop {args} {
       incr dropped
       continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      dict unset changed_nets $name
+      incr clock_nets
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         dict unset changed_nets $name
@@ -81,7 +97,7 @@ proc eco_trunk_neighbours_drop {args} {
       }
     }
   }
-  puts "eco: $dropped clock trunk nets and $tile_nets nets with a tile pin kept out of the neighbours"
+  puts "eco: $dropped clock trunk nets, $clock_nets other clock nets and $tile_nets nets with a tile pin kept out of the neighbours"
 }
 trace add variable changed_cells write eco_changed_mark
 trace add variable neighbour_nets write eco_trunk_neighbours_drop
@@ -119,6 +135,12 @@ set eco_trunk_spacing  0.072
 source flow/xlu_top/trunk_spacing.tcl
 set eco_trunk_reread 1
 set eco_trunk_check_margin 0.5
+
+# While the route runs, the trunk read back so is held as fixed special
+# wiring of the same shapes (flow/xlu_top/trunk_spacing.tcl), since the
+# router lays any regular net in a marker again: in runs P24 and P25 it
+# laid the west end of clock_feed_0_out again on M3 to M5 and left it open.
+set eco_trunk_hold 1
 
 # The detailed route runs on a gcell grid that no tile pin straddles
 # (flow/xlu_top/route_grid.tcl): with the global router's 570 nm grid, the
@@ -166,7 +188,17 @@ proc detailed_route {args} {
     set grid_saved [route_grid_shift]
   }
   set before [trunk_shapes]
+  global eco_trunk_hold
+  if {$eco_trunk_hold && !$eco_trunk_reread} {
+    error "eco: the trunk is held only as read back"
+  }
+  if {$eco_trunk_hold} {
+    puts "eco: trunk held as [trunk_nets_fix $trunk $out_dir/${eco_to}_trunk.def] fixed special shapes"
+  }
   set failed [catch {eco_detailed_route_retried {*}$args} message options]
+  if {$eco_trunk_hold} {
+    trunk_nets_release $trunk $out_dir/${eco_to}_trunk.def
+  }
   if {!$failed && $eco_trunk_reread} {
     set beside [trunk_marker_nets $trunk $clock_trunk_layers $eco_trunk_check_margin \
                   $report_dir/${eco_to}_trunk_check]
@@ -178,7 +210,13 @@ proc detailed_route {args} {
           odb::dbWire_destroy [$net getWire]
         }
       }
+      if {$eco_trunk_hold} {
+        trunk_nets_fix $trunk $out_dir/${eco_to}_trunk.def
+      }
       set failed [catch {eco_detailed_route_retried {*}$args} message options]
+      if {$eco_trunk_hold} {
+        trunk_nets_release $trunk $out_dir/${eco_to}_trunk.def
+      }
       if {!$failed} {
         set beside [trunk_marker_nets $trunk $clock_trunk_layers $eco_trunk_check_margin \
                       $report_dir/${eco_to}_trunk_check]

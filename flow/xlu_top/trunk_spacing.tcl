@@ -224,3 +224,191 @@ proc trunk_marker_nets {nets layer_names margin report} {
   }
   return $result
 }
+
+# ----------------------------------------------------------------------------
+# The trunk held fixed while the ECO routes
+# ----------------------------------------------------------------------------
+
+# The detailed router rips up and lays again any regular net in a marker,
+# the trunk too: in runs P24 and P25 the ECO's route laid the west end of
+# clock_feed_0_out again on M3 to M5 and left it open, so that sign-off's
+# LVS, parasitics and routing checks failed on it. The router never routes
+# a special net; it reads its wiring as fixed shapes at their drawn size.
+# So, while the ECO routes, each trunk net's wiring is held as a special
+# wire of the same shapes (each path at its rule's width, or the layer's
+# on a taper, reaching its extension beyond its end points; each via in
+# its place; each rectangle as drawn), and afterwards the regular wiring
+# is read back from the DEF that trunk_wires_reread wrote.
+
+# Shapes {wire layer x0 y0 x1 y1} and {via via x y} of the paths and vias
+# of a net's regular wiring, as the DEF reader draws them.
+proc wire_shapes {net} {
+  set rule [$net getNonDefaultRule]
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set ruled 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+      set ruled 0
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_RULE} {
+      set ruled 1
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      if {$ruled && $rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+          set width [$layer_rule getWidth]
+        }
+      }
+      set point [$decoder getPoint]
+      lassign $point x y
+      set ext [expr {[llength $point] > 2 ? [lindex $point 2] : $width / 2}]
+      if {$last ne {}} {
+        lassign $last x0 y0 ext0
+        if {$ext0 < 0} {
+          set ext0 [expr {$width / 2}]
+        }
+        set half [expr {$width / 2}]
+        if {$y0 == $y} {
+          if {$x0 <= $x} {
+            set box [list [expr {$x0 - $ext0}] [expr {$y - $half}] [expr {$x + $ext}] [expr {$y + $width - $half}]]
+          } else {
+            set box [list [expr {$x - $ext}] [expr {$y - $half}] [expr {$x0 + $ext0}] [expr {$y + $width - $half}]]
+          }
+        } elseif {$x0 == $x} {
+          if {$y0 <= $y} {
+            set box [list [expr {$x - $half}] [expr {$y0 - $ext0}] [expr {$x + $width - $half}] [expr {$y + $ext}]]
+          } else {
+            set box [list [expr {$x - $half}] [expr {$y - $ext}] [expr {$x + $width - $half}] [expr {$y0 + $ext0}]]
+          }
+        } else {
+          error "trunk_spacing: [$net getName] has a diagonal segment at $x $y"
+        }
+        lappend shapes [list wire $layer {*}$box]
+      }
+      set last [list $x $y $ext]
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      if {$opcode == $odb::dbWireDecoder_VIA} {
+        error "trunk_spacing: [$net getName] uses the generated via [[$decoder getVia] getName]"
+      }
+      if {$last eq {}} {
+        error "trunk_spacing: [$net getName] has a via without a point"
+      }
+      lassign $last x y
+      lappend shapes [list via [$decoder getTechVia] $x $y]
+      # the path goes on from the via on its other layer, at its width
+      set last [list $x $y -1]
+      continue
+    }
+    # rectangles are read from the DEF (trunk_def_rects), since the
+    # decoder gives their corners to Tcl only by reference
+  }
+  return $shapes
+}
+
+# The rectangles {layer x0 y0 x1 y1} of each net's NETS entry in a DEF,
+# by net name.
+proc trunk_def_rects {def_file} {
+  set tech [ord::get_db_tech]
+  set rects [dict create]
+  set channel [open $def_file]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*- (\S+)} $line -> found]} {
+      set name $found
+    }
+    if {[regexp {(\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+           $line -> layer_name x y dx0 dy0 dx1 dy1]} {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL" || $name eq ""} {
+        error "trunk_spacing: rectangle on $layer_name of net '$name' in $def_file"
+      }
+      dict lappend rects $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                                  [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  close $channel
+  return $rects
+}
+
+# Holds each net's wiring as a fixed special wire of the same shapes, its
+# rectangles read from the DEF that trunk_wires_reread wrote. Returns the
+# count of shapes.
+proc trunk_nets_fix {nets def_file} {
+  set rects [trunk_def_rects $def_file]
+  set count 0
+  foreach net $nets {
+    set shapes [wire_shapes $net]
+    if {[llength $shapes] == 0} {
+      error "trunk_spacing: [$net getName] has no wiring to hold"
+    }
+    if {[dict exists $rects [$net getName]]} {
+      foreach rect [dict get $rects [$net getName]] {
+        lappend shapes [list rect {*}$rect]
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    # a special net with global route guides stops the router (DRT-0218);
+    # the held wiring needs none
+    $net clearGuides
+    # nor do its pins need access points, which the router, writing the
+    # others back, cannot map for a special net (a crash in
+    # dbITerm::setAccessPoint)
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $net setSpecial
+    set swire [odb::dbSWire_create $net FIXED]
+    foreach shape $shapes {
+      set kind [lindex $shape 0]
+      if {$kind eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Gives the nets back their regular wiring from the DEF of their NETS
+# entries that trunk_wires_reread wrote.
+proc trunk_nets_release {nets def_file} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "trunk_spacing: the router wired the held net [$net getName]"
+    }
+  }
+  read_def -floorplan_initialize $def_file
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "trunk_spacing: [$net getName] not read back from $def_file"
+    }
+  }
+}
