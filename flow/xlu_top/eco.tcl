@@ -13,7 +13,10 @@ source flow/lib/stage.tcl
 # stopped in its third pass on a flop's scan enable without an access
 # point (DRT-1231), so setup is repaired to the 20 ps of P13's ECO.
 set eco_setup_margin  20
-set eco_hold_margin   12
+# Run P26's repair took hold to +12.0 ps and its routed database read
+# -1.3 ps (a reduction return register into a queue slot's scan input),
+# so hold is repaired with 3 ps more.
+set eco_hold_margin   15
 set eco_slew_margin   10
 
 # Scan inputs of the top's own chain flops take up to three buffers for
@@ -345,6 +348,139 @@ proc port_skew_stages {apply} {
   return $names
 }
 
+# A tile output whose net reaches its first load at a slew over the limit
+# gets a buffer just outside the tile, beside its pin. The repair left
+# such a net as it was: on the final database of runs P25 and P26,
+# net9_out[1768] runs 114 um from g_tile[13]'s pin to the repeater
+# wire70142 and reaches it at 369.6 ps of slew against 320 ps, and P25's
+# sign-off failed its electrical check there at the same figure after the
+# ECO. The limit is the library's default maximum transition, less the
+# repair's slew margin; on that database it takes three tile outputs.
+set eco_tile_slew_limit 320.0
+set eco_tile_buffer     BUFx12f_ASAP7_75t_L
+proc tile_output_buffers {} {
+  global block eco_tile_slew_limit eco_tile_buffer eco_slew_margin
+  set limit [expr {$eco_tile_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+  set gap [ord::microns_to_dbu 0.5]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set tile [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set loads {}
+      set worst 0.0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || [[$load getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        lappend loads $load
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= $limit || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      incr added
+      set name tile_output_buffer_$added
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_tile_buffer] $name]
+      set buffered [odb::dbNet_create $block ${name}_net]
+      # outside the tile edge that the pin lies on
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set width  [[$buffer getMaster] getWidth]
+      set height [[$buffer getMaster] getHeight]
+      set edges [list [expr {$x - [$tile xMin]}] [expr {[$tile xMax] - $x}] \
+                      [expr {$y - [$tile yMin]}] [expr {[$tile yMax] - $y}]]
+      set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+      switch $edge {
+        0 { set x [expr {[$tile xMin] - $gap - $width}] }
+        1 { set x [expr {[$tile xMax] + $gap}] }
+        2 { set y [expr {[$tile yMin] - $gap - $height}] }
+        3 { set y [expr {[$tile yMax] + $gap}] }
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+      }
+      puts [format "eco: tile output %s/%s at %.1f ps of slew given %s" [$inst getName] \
+              [[$iterm getMTerm] getName] $worst $name]
+    }
+  }
+  puts "eco: $added tile outputs given a buffer"
+}
+
+# An input port whose net runs far from its pin to a load gets a buffer at
+# the pin. On run P25's final database the four beat tag pins at the
+# north-west corner reach loads 69 to 79 um away (every other input port's
+# lie within 37 um), and opnd_tag[0] to [2] reached their first repeaters
+# (wire74823 to wire74825) 54 to 78 ps after the port, through the port
+# driver's BUFx2 into 15 fF of wire, while the operand ports' input buffers
+# sit within 6 to 24 ps of theirs; the beat tag's paths into the columns'
+# outcome flops and the queue's decode registers are the top's worst
+# (-101.0 ps there).
+set eco_pin_buffer_reach 50.0
+set eco_pin_buffer       BUFx12f_ASAP7_75t_SL
+proc port_pin_buffers {} {
+  global block eco_pin_buffer_reach eco_pin_buffer
+  set reach [ord::microns_to_dbu $eco_pin_buffer_reach]
+  set die [$block getDieArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      lappend loads $iterm
+      set box [$iterm getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+      set far [expr {max($far, $distance)}]
+    }
+    if {$far <= $reach || [llength $loads] == 0} {
+      continue
+    }
+    incr added
+    set name port_pin_buffer_$added
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_pin_buffer] $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    # inside the die edge that the pin lies on
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max($px - $width / 2, [$die xMin]), [$die xMax] - $width)}]
+    set y [expr {min(max($py - $height / 2, [$die yMin]), [$die yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    puts [format "eco: input %s reaches a load %.1f um away, given %s" [$bterm getName] \
+            [ord::dbu_to_microns $far] $name]
+  }
+  puts "eco: $added input ports given a buffer at the pin"
+}
+
 rename global_route eco_global_route
 proc global_route {args} {
   global before eco_skew_done eco_skew_enabled eco_port_done
@@ -357,6 +493,8 @@ proc global_route {args} {
   }
   if {[lsearch -exact $args -start_incremental] >= 0 && ![info exists eco_port_done]} {
     set eco_port_done 1
+    tile_output_buffers
+    port_pin_buffers
     port_skew_stages 1
     # the port budgets' reference follows the mean arrival
     read_constraints
