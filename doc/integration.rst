@@ -26,16 +26,14 @@ receives.
 
 The lane tile is signed off in run T23, and tile figures are that run's.
 The top is not signed off. Its layout of record of the current RTL is run
-P24, whose abstract and timing models are the committed hand-off views of
+P26, whose abstract and timing models are the committed hand-off views of
 the top and whose open items are listed in section 13 (Tamarack-XLU run
-records, sections 3.54 and 3.55). The figures of later sections name the
+records, sections 3.58 and 3.59). The figures of later sections name the
 run that measured them. The pin placement, supply grid and scan chains of
-P24 are those of P13 and P15, whose figures are quoted. The clock figures
-of section 2 come from T23 with P13 and do not hold for P24, whose own
-registers are clocked up to 647.1 ps at SS (section 13). Release 1.0 (tag
-``v1.0``, commit ``a13e56d``, release run R1) was cut on the RTL before
-commit ``1642b66``, and its figures are given in the Tamarack-XLU release
-notes.
+P26 are those of P13 and P15, whose figures are quoted. The clock figures
+of section 2 come from T23 with P26. Release 1.0 (tag ``v1.0``, commit
+``a13e56d``, release run R1) was cut on the RTL before commit
+``1642b66``, and its figures are given in the Tamarack-XLU release notes.
 
 2 Clocks
 ========
@@ -68,10 +66,10 @@ The port budgets count from the mean clock arrival at the unit's registers
 unit should therefore be clocked at that mean arrival. A neighbour clocked
 earlier gains the difference on the unit's inputs and loses it on its
 outputs, and the reverse holds for a neighbour clocked later. The insertion
-report of T23 with P13 (section 2.2) gives a mean arrival over the unit of
-490.8 ps at SS, 383.2 ps at TT and 321.2 ps at FF after the edge at the
+report of T23 with P26 (section 2.2) gives a mean arrival over the unit of
+493.6 ps at SS, 385.5 ps at TT and 323.3 ps at FF after the edge at the
 pin. The top's own registers, to which the top's hand-off constraints
-refer, average 499.5 ps at SS. The ``clk`` pin loads its driver with
+refer, average 495.8 ps at SS. The ``clk`` pin loads its driver with
 0.8 fF, which gives a 12.2 ps rising edge at SS.
 
 2.2 Insertion and skew
@@ -89,27 +87,28 @@ The flat insertion and skew report is written by
 ``scripts/clock_insertion.py`` from the netlists and SPEF of both levels at
 each corner. It gives the load and slew at the clock pins, the latency of
 the top and of each tile copy, the mean arrival to which the port budgets
-refer, and a verdict against both limits. Its run on T23 with P13 is
-committed as ``runs/clock_insertion.txt``.
+refer, and a verdict against both limits. Its run on the tile (T23) with
+P26 is committed as ``runs/clock_insertion.txt``.
 
-The flat insertion of the routed pair T23 with P13 is given in Table 2.2,
-from the flat timing across the hierarchy on the sign-off netlists and SPEF
-of both runs (``runs/flat_timing.txt``). Both limits are met at both
-corners.
+The flat insertion of the routed pair, the tile with P26, is given in
+Table 2.2, from the flat timing across the hierarchy on the sign-off
+netlists and SPEF of both runs (``runs/flat_timing.txt``). Both limits are
+met at both corners.
 
-.. table:: Table 2.2 Flat insertion, T23 with P13
+.. table:: Table 2.2 Flat insertion, T23 with P26
 
    ======  =========  ==================  ========  ===============================
    Corner  Registers  Insertion           Skew      Limit
    ======  =========  ==================  ========  ===============================
-   SS      69,261     499.0 to 578.2 ps   79.2 ps   590 ps insertion, 100 ps skew
-   FF      69,261     300.2 to 380.9 ps   80.8 ps   the same
+   SS      69,261     485.3 to 579.3 ps   94.0 ps   590 ps insertion, 100 ps skew
+   FF      69,261     306.1 to 389.1 ps   83.1 ps   the same
    ======  =========  ==================  ========  ===============================
 
 In T23's sign-off the tile's tree gives 204.7 ps of latency and 48.4 ps of
-skew at SS, and after its tree stage P13's trunk reached the tile clock pins
-at 289.9 to 290.5 ps at SS. The 56 ``pclk`` registers lie at 69.7 to 72.0 ps
-at SS.
+skew at SS, and after its tree stage the trunk of P25, whose tree P26
+keeps, reached the tile clock pins at 291.2 to 291.7 ps at SS on the
+trunk's wire estimate. The mean arrival to which the port budgets count is
+493.6 ps at SS. The 56 ``pclk`` registers lie at 70.7 to 74.3 ps at SS.
 
 3 Resets
 ========
@@ -531,15 +530,15 @@ sign-off's ``rebuilt`` check compares them with the ones built (4 of 4 items
 passed). The abstract check passes on them: 1,446 signal pins on M4 and
 1,252 on M5, VDD and VSS on M5, blockages on M1 to M5. The top's abstract,
 with the M8 supply pins added, and its timing models are committed from
-P24's final database (``make handoff-top``), which is not signed off, and
-the ``rebuilt`` check of P24's sign-off passes on them (4 of 4).
+P26's final database (``make handoff-top``), which is not signed off, and
+the ``rebuilt`` check of P26's sign-off passes on them (4 of 4).
 
 13 Open items
 =============
 
 The items still open are the rows of the sign-off pending list
 (``signoff/pending``), each named by its row, and are given in Table 13.1
-for P24, the top's layout of record. The tile has no open row of the
+for P26, the top's layout of record. The tile has no open row of the
 sign-off, because T23 is signed off, and its one missed budget is listed
 last.
 
@@ -550,25 +549,20 @@ last.
    * - Pending row
      - Open
    * - ``xlu_top:slack``
-     - Setup -107.0 ps at SS in function (292 of 27,033 endpoints, TNS
-       -9.82 ns), the beat tag ``opnd_tag`` into the columns' outcome
-       flops and the queue's decode register. Hold -11.2 ps at FF in both
-       modes (33 endpoints, the reduction return's stage registers).
-   * - ``xlu_top:clocks``
-     - Port skew 48.7 ps at SS against 44.45 ps (55 of 1,235 port
-       registers over). Clock-pin slew passes.
-   * - ``xlu_top:routing``
-     - 1 M2 and 1 M3 spacing marker between top nets and tiles 4 and 2,
-       and 7 M6 markers beside the clock trunk net ``clock_feed_0_out``.
+     - Setup -93.5 ps at SS in function (118 of 27,033 endpoints, TNS
+       -4.44 ns), the beat tag ``opnd_tag`` into the columns' outcome
+       flops and the queue's decode and position tag registers. Hold
+       -1.3 ps at FF in both modes (one endpoint, a reduction return
+       register into a queue slot's scan input).
+   * - ``xlu_top:electrical``
+     - One pin over the slew limit: ``wire70142/A`` at 369.6 ps at SS
+       against 320 ps, on the 114 um net ``net9_out[1768]`` from tile 13.
    * - ``xlu_top:faults``
-     - The flat timing and insertion checks fail on the good pair, so their
-       faults cannot be shown to be the only cause of a failure.
+     - The flat timing check fails on the good pair, so its fault cannot
+       be shown to be the only cause of a failure.
    * - ``flat_timing``
-     - Function at SS: setup -80.0 ps and hold -49.7 ps (the sign-off's
-       faults run on P24's pair).
-   * - ``clock_insertion``
-     - 518.4 to 647.1 ps at SS against 590 ps, skew 128.7 ps against
-       100 ps (the same run).
+     - Function at SS: setup -96.8 ps; hold -1.3 ps at FF (the project's
+       flat timing of P26's pair).
    * - ``tile_clock_spread``
      - The spread of the tile's own tree is 48.4 ps at SS against its
        40 ps share of the 100 ps skew limit (Tamarack-XLU design
