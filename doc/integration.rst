@@ -26,12 +26,12 @@ receives.
 
 The lane tile is signed off in run T23, and tile figures are that run's.
 The top is not signed off. Its layout of record of the current RTL is run
-P26, whose abstract and timing models are the committed hand-off views of
+P27, whose abstract and timing models are the committed hand-off views of
 the top and whose open items are listed in section 13 (Tamarack-XLU run
-records, sections 3.58 and 3.59). The figures of later sections name the
+records, sections 3.60 and 3.61). The figures of later sections name the
 run that measured them. The pin placement, supply grid and scan chains of
-P26 are those of P13 and P15, whose figures are quoted. The clock figures
-of section 2 come from T23 with P26. Release 1.0 (tag ``v1.0``, commit
+P27 are those of P13 and P15, whose figures are quoted. The clock figures
+of section 2 come from T23 with P27. Release 1.0 (tag ``v1.0``, commit
 ``a13e56d``, release run R1) was cut on the RTL before commit
 ``1642b66``, and its figures are given in the Tamarack-XLU release notes.
 
@@ -66,10 +66,10 @@ The port budgets count from the mean clock arrival at the unit's registers
 unit should therefore be clocked at that mean arrival. A neighbour clocked
 earlier gains the difference on the unit's inputs and loses it on its
 outputs, and the reverse holds for a neighbour clocked later. The insertion
-report of T23 with P26 (section 2.2) gives a mean arrival over the unit of
-493.6 ps at SS, 385.5 ps at TT and 323.3 ps at FF after the edge at the
+report of T23 with P27 (section 2.2) gives a mean arrival over the unit of
+494.3 ps at SS, 386.0 ps at TT and 323.7 ps at FF after the edge at the
 pin. The top's own registers, to which the top's hand-off constraints
-refer, average 495.8 ps at SS. The ``clk`` pin loads its driver with
+refer, average 500.0 ps at SS. The ``clk`` pin loads its driver with
 0.8 fF, which gives a 12.2 ps rising edge at SS.
 
 2.2 Insertion and skew
@@ -88,27 +88,27 @@ The flat insertion and skew report is written by
 each corner. It gives the load and slew at the clock pins, the latency of
 the top and of each tile copy, the mean arrival to which the port budgets
 refer, and a verdict against both limits. Its run on the tile (T23) with
-P26 is committed as ``runs/clock_insertion.txt``.
+P27 is committed as ``runs/clock_insertion.txt``.
 
-The flat insertion of the routed pair, the tile with P26, is given in
+The flat insertion of the routed pair, the tile with P27, is given in
 Table 2.2, from the flat timing across the hierarchy on the sign-off
 netlists and SPEF of both runs (``runs/flat_timing.txt``). Both limits are
 met at both corners.
 
-.. table:: Table 2.2 Flat insertion, T23 with P26
+.. table:: Table 2.2 Flat insertion, T23 with P27
 
    ======  =========  ==================  ========  ===============================
    Corner  Registers  Insertion           Skew      Limit
    ======  =========  ==================  ========  ===============================
-   SS      69,261     485.3 to 579.3 ps   94.0 ps   590 ps insertion, 100 ps skew
-   FF      69,261     306.1 to 389.1 ps   83.1 ps   the same
+   SS      69,261     491.2 to 582.6 ps   91.4 ps   590 ps insertion, 100 ps skew
+   FF      69,261     310.4 to 391.0 ps   80.6 ps   the same
    ======  =========  ==================  ========  ===============================
 
 In T23's sign-off the tile's tree gives 204.7 ps of latency and 48.4 ps of
-skew at SS, and after its tree stage the trunk of P25, whose tree P26
+skew at SS, and after its tree stage the trunk of P25, whose tree P27
 keeps, reached the tile clock pins at 291.2 to 291.7 ps at SS on the
 trunk's wire estimate. The mean arrival to which the port budgets count is
-493.6 ps at SS. The 56 ``pclk`` registers lie at 70.7 to 74.3 ps at SS.
+494.3 ps at SS. The 56 ``pclk`` registers lie at 70.7 to 74.5 ps at SS.
 
 3 Resets
 ========
@@ -530,15 +530,15 @@ sign-off's ``rebuilt`` check compares them with the ones built (4 of 4 items
 passed). The abstract check passes on them: 1,446 signal pins on M4 and
 1,252 on M5, VDD and VSS on M5, blockages on M1 to M5. The top's abstract,
 with the M8 supply pins added, and its timing models are committed from
-P26's final database (``make handoff-top``), which is not signed off, and
-the ``rebuilt`` check of P26's sign-off passes on them (4 of 4).
+P27's final database (``make handoff-top``), which is not signed off, and
+the ``rebuilt`` check of P27's sign-off passes on them (4 of 4).
 
 13 Open items
 =============
 
 The items still open are the rows of the sign-off pending list
 (``signoff/pending``), each named by its row, and are given in Table 13.1
-for P26, the top's layout of record. The tile has no open row of the
+for P27, the top's layout of record. The tile has no open row of the
 sign-off, because T23 is signed off, and its one missed budget is listed
 last.
 
@@ -549,20 +549,16 @@ last.
    * - Pending row
      - Open
    * - ``xlu_top:slack``
-     - Setup -93.5 ps at SS in function (118 of 27,033 endpoints, TNS
-       -4.44 ns), the beat tag ``opnd_tag`` into the columns' outcome
+     - Setup -76.6 ps at SS in function (93 of 27,033 endpoints, TNS
+       -2.87 ns), the beat tag ``opnd_tag`` into the columns' outcome
        flops and the queue's decode and position tag registers. Hold
-       -1.3 ps at FF in both modes (one endpoint, a reduction return
-       register into a queue slot's scan input).
-   * - ``xlu_top:electrical``
-     - One pin over the slew limit: ``wire70142/A`` at 369.6 ps at SS
-       against 320 ps, on the 114 um net ``net9_out[1768]`` from tile 13.
+       passes at every corner.
    * - ``xlu_top:faults``
      - The flat timing check fails on the good pair, so its fault cannot
        be shown to be the only cause of a failure.
    * - ``flat_timing``
-     - Function at SS: setup -96.8 ps; hold -1.3 ps at FF (the project's
-       flat timing of P26's pair).
+     - Function at SS: setup -70.5 ps (the project's flat timing of P27's
+       pair); hold and shift pass.
    * - ``tile_clock_spread``
      - The spread of the tile's own tree is 48.4 ps at SS against its
        40 ps share of the 100 ps skew limit (Tamarack-XLU design

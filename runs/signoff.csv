@@ -20,16 +20,16 @@ xlu_top,bench_permute_latency,8
 xlu_top,bench_reduce_latency,11
 xlu_top,bench_results_per_cycle,1
 xlu_top,bench_scan_latency,16
-xlu_top,cell_area_um2,7364.55
+xlu_top,cell_area_um2,7398.99
 xlu_top,core_area_um2,204665
 xlu_top,die_area_um2,206624
 xlu_top,excepted_endpoints,108
 xlu_top,exceptions,16
-xlu_top,hold_slack_ns,-0.001334
+xlu_top,hold_slack_ns,0.001475
 xlu_top,max_delays_ns,0.889
 xlu_top,period_ns,0.889
-xlu_top,power_mw,220.421
-xlu_top,setup_slack_ns,-0.093486
+xlu_top,power_mw,220.487
+xlu_top,setup_slack_ns,-0.076644
 xlu_top,synth_cells,14379
 xlu_top,timed_endpoints,58464
-xlu_top,wire_length_um,3.44047e+06
+xlu_top,wire_length_um,3.4415e+06
