@@ -138,8 +138,9 @@ register stages) and the delay-oriented mapping at SS.
   fails.
 - The pending row `xlu_top:electrical`, written for P26's slew miss, is
   removed after P27's sign-off, which passed every electrical item and
-  failed the check only on that row. The sign-off has not been run again
-  since.
+  failed the check only on that row. Re-run with `--only
+  electrical,slack` since, the electrical check passes (13 of 13); the
+  whole sign-off has not been run again.
 - Tile clock spread (`tile_clock_spread`). 48.4 ps at SS against its
   40 ps share of the skew budget (specification Table 10.9).
 - The tree stage's repair reads the M7 estimate, on which the own
