@@ -49,8 +49,9 @@ its reason (specification section 13).
   outputs over the slew limit beside theirs, and repairs hold to 15 ps.
   Its sign-off gives SIGNOFF FAIL with 29 checks passing: setup misses,
   the faults check cannot show one fault while flat setup misses, and the
-  electrical check passes but fails on a pending row that P27 no longer
-  needs (runs/index.rst 3.60 and 3.61). `views/` holds its abstract and
+  electrical check failed only on a pending row written for P26, since
+  removed, after which a re-run of the electrical and slack checks passes
+  the electrical one (runs/index.rst 3.60 and 3.61). `views/` holds its abstract and
   timing views and the tile's from T23.
 - Release 1.0 is tag `v1.0` (commit `a13e56d`), cut by the release run R1
   (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) on the RTL
