@@ -624,7 +624,8 @@ proc trim_thresholds {} {
           break
         }
         swap_threshold $cell $slower
-        if {[worst_slack_at $output max] < 0} {
+        if {[worst_slack_at $output max] < 0
+            || ([llength [info procs eco_swap_allowed]] && ![eco_swap_allowed $cell])} {
           swap_threshold $cell $current
           break
         }
@@ -680,6 +681,13 @@ proc trim_thresholds {} {
 
 if {[catch {trim_thresholds} message]} {
   puts "eco: threshold trims stopped: $message"
+}
+
+# A level that defines these procedures judges each slowing swap by its
+# own electrical limits (eco_swap_allowed) and closes what remains over
+# them with further swaps that keep each footprint (eco_after_trims).
+if {[llength [info procs eco_after_trims]]} {
+  eco_after_trims
 }
 
 set swaps [dict create]

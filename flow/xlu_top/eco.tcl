@@ -501,4 +501,7 @@ proc global_route {args} {
   }
 }
 
+# Slew after the route: the hold trims' check and the pass after them
+source flow/xlu_top/eco_slew.tcl
+
 source flow/lib/eco.tcl

@@ -142,7 +142,7 @@ top-eco: $(TOP)/7_eco.odb
 TILE_FINAL_LIBS := $(foreach c,ss ff,$(TILE_FINAL)/xlu_tile_$(c).lib)
 
 $(TOP)/stamps/eco.sha: $(TOP)/6_final.odb $(TILE_FINAL_LIBS) FORCE
-	$(call stamp,$@,$< $(TILE_FINAL_LIBS) $(TOP_LIBRARY) flow/lib/eco.tcl flow/xlu_top/eco.tcl flow/xlu_top/eco_skew.tcl flow/xlu_top/trunk_keepout.tcl flow/xlu_top/trunk_spacing.tcl flow/xlu_top/route_grid.tcl $(TOP_SDC))
+	$(call stamp,$@,$< $(TILE_FINAL_LIBS) $(TOP_LIBRARY) flow/lib/eco.tcl flow/xlu_top/eco.tcl flow/xlu_top/eco_skew.tcl flow/xlu_top/eco_slew.tcl flow/xlu_top/trunk_keepout.tcl flow/xlu_top/trunk_spacing.tcl flow/xlu_top/route_grid.tcl $(TOP_SDC))
 
 $(TOP)/7_eco.odb: $(TOP)/stamps/eco.sha
 	$(call run,7_eco,FLOW_THREADS=12 MACRO_VIEWS=$(TILE_FINAL)/xlu_tile_%c.lib $(TOP_RUN) flow/xlu_top/eco.tcl)
