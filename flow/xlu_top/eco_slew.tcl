@@ -5,8 +5,11 @@
 
 # Sign-off holds every signal pin to the library's default maximum
 # transition, 320 ps at SS. The repair at the ECO's start reads the final
-# stage's extraction with a 10% margin; the threshold swaps that follow the
-# ECO's route read its own extraction and, for hold, make cells slower.
+# stage's extraction and, although given a 10% slew margin, takes only the
+# nets over the limit itself: on run P28's final database it found two and
+# left net58899 at 316.4 ps, which read 320.3 ps after the ECO's route.
+# The threshold swaps that follow the ECO's route read its own extraction
+# and, for hold, make cells slower.
 # There a cell slowed for hold keeps the slower threshold only while every
 # load of its output stays under the limit less eco_routed_slew_margin
 # percent, and a load still over that after the trims takes faster

@@ -21,7 +21,8 @@ notes of release 1.0 `release.rst`. The run records are `runs/index.rst`,
 with short report excerpts beside it; those of the figures below are
 `runs/signoff_xlu_tile.txt` (tile sign-off, T23),
 `runs/signoff_xlu_top_p27.txt` and `runs/checks_p27.txt` (top sign-off
-and the project's checks, P27), `runs/signoff_xlu_top_p26.txt` (P26),
+and the project's checks, P27), `runs/signoff_p28.txt` (the clean build
+T24 and P28), `runs/signoff_xlu_top_p26.txt` (P26),
 `runs/signoff_xlu_top_p24.txt` (P24), and the release run's
 `runs/release_xlu_tile.txt` and `runs/release_xlu_top.txt` (R1).
 `runs/signoff.csv` holds the figures of record that the sign-off's
@@ -53,6 +54,15 @@ its reason (specification section 13).
   removed, after which a re-run of the electrical and slack checks passes
   the electrical one (runs/index.rst 3.60 and 3.61). `views/` holds its abstract and
   timing views and the tile's from T23.
+- Clean build (runs T24 and P28, runs/index.rst 3.62). `make` from
+  commit `f088ebe` in an empty build folder on a new machine does not
+  rebuild T23: the tile's global route differs from T22's on the same
+  tree database, and T24's sign-off fails on setup (-4.1 ps at SS, two
+  endpoints) and on `rebuilt`. The top built on T24's views, P28, passes
+  the electrical check (worst slew 306.2 ps at SS against 320 ps) and
+  reads setup -55.9 ps at SS (84 endpoints, TNS -2.11 ns) and hold
+  -0.1 ps at FF (one endpoint) in `signoff run --only
+  electrical,slack,clocks`; its whole sign-off was not run.
 - Release 1.0 is tag `v1.0` (commit `a13e56d`), cut by the release run R1
   (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) on the RTL
   before `1642b66`, with the top's items open (doc/release.rst).
@@ -110,7 +120,7 @@ tile's, unless a row names another run.
 | Channels | at most 12 um | 11.88 um between columns, 11.976 um between rows | P27 | met |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.51% (3.5 mV); top 2.00% (14.0 mV) | T23, P27 | met |
 | Power at TT | | tile 11.30 mW; top 220.5 mW with its tiles | T23, P27 | |
-| Signal slew | at most 320 ps | met (P26: one pin at 369.6 ps, buffered in P27) | P27 | met |
+| Signal slew | at most 320 ps | met, and 306.2 ps at worst on P28; a clean build of `09c4cf9`: 357.9 ps at `place56659/A` | P27, P28 | met on P27 and P28; open for a clean build |
 | DRC, LVS | clean | tile clean in the deck's windows, LVS clean; top LVS clean, DRC clean in the deck's 423 windows, routing check clean | T23, P27 | met |
 | Scan chains | four a tile, joined at the top, `pclk` apart | tile 4 of 1,042 or 1,043; top 16 of 4,328 or 4,329 and one of 52; every chain shifts | T23 with P27's netlists | met |
 | Four-state reset | no unknown control output | passes | T23 with P27's netlists, CI | met |
@@ -137,11 +147,24 @@ register stages) and the delay-oriented mapping at SS.
   misses by 70.5 ps at func SS; hold and shift pass. The faults check
   cannot show `tile_clock_root_weak` while the good pair's flat setup
   fails.
-- The pending row `xlu_top:electrical`, written for P26's slew miss, is
-  removed after P27's sign-off, which passed every electrical item and
-  failed the check only on that row. Re-run with `--only
-  electrical,slack` since, the electrical check passes (13 of 13); the
-  whole sign-off has not been run again.
+- Signal slew after a clean build (no pending row). A clean build of
+  commit `09c4cf9` (`make signoff`) failed the top's electrical check at
+  `place56659/A`: 357.9 ps at SS in function and shift, against 320 ps.
+  The ECO now makes the driver of each net over 304 ps after its route
+  faster by threshold (commit `f088ebe`); on P28 that took six nets down
+  by 2 to 10% and left none over 320 ps; a net 12% over, as that one
+  was, stays over unless its driver gains more than that. The ECO does not yet size such a driver up
+  and route it again, and the clean build of `09c4cf9`'s layout has not
+  been rebuilt here (this machine builds T24, not T23).
+- Clean builds of the tile (T24). On this machine the tile's global route
+  from T22's tree database reads TNS -5,190.0 ps against T22's -5,309 ps,
+  the same in a second run, so the committed flow does not rebuild T23
+  here; T24 misses setup by 4.1 ps and fails `rebuilt`. The cause was not
+  found.
+- P27's sign-off failed its electrical check only on a pending row
+  written for P26, since removed; re-run with `--only electrical,slack`,
+  the electrical check passes (13 of 13). The whole sign-off has not been
+  run again.
 - Tile clock spread (`tile_clock_spread`). 48.4 ps at SS against its
   40 ps share of the skew budget (specification Table 10.9).
 - The tree stage's repair reads the M7 estimate, on which the own
