@@ -60,7 +60,7 @@ its reason (specification section 13).
   tree database, and T24's sign-off fails on setup (-4.1 ps at SS, two
   endpoints) and on `rebuilt`. The top built on T24's views, P28, passes
   the electrical check (worst slew 306.2 ps at SS against 320 ps) and
-  reads setup -55.9 ps at SS (84 endpoints, TNS -2.11 ns) and hold
+  the clocks check (port skew 40.5 ps at SS) and reads setup -55.9 ps at SS (84 endpoints, TNS -2.11 ns) and hold
   -0.1 ps at FF (one endpoint) in `signoff run --only
   electrical,slack,clocks`; its whole sign-off was not run.
 - Release 1.0 is tag `v1.0` (commit `a13e56d`), cut by the release run R1
