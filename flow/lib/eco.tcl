@@ -582,6 +582,23 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Setup at a register's data pin, setup of the paths that it launches and
+# hold into and out of it, in ps
+proc register_slacks {cell endpoint} {
+  set setup  [worst_slack_at $endpoint max]
+  set launch [lindex [find_timing_paths -from $cell -path_delay max] 0]
+  set launch [expr {$launch eq "" ? 1e9 : [get_property $launch slack]}]
+  # path objects last only until the next query
+  set hold 1e9
+  foreach path [find_timing_paths -to $cell -path_delay min] {
+    set hold [expr {min($hold, [get_property $path slack])}]
+  }
+  foreach path [find_timing_paths -from $cell -path_delay min] {
+    set hold [expr {min($hold, [get_property $path slack])}]
+  }
+  return [list $setup $launch $hold]
+}
+
 # A cell keeps its footprint and pins at every threshold voltage, so these
 # swaps leave each wire as routed and extracted. They are written into the
 # saved database and DEF by name, since the extracted session has lost the
@@ -594,6 +611,50 @@ proc trim_thresholds {} {
     repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
       -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
     read_extraction $out_dir/$eco_to.spef
+  }
+
+  # Setup, by faster registers: in a level's last round that sets
+  # eco_trim_flop_margin, a register that still captures with less than
+  # that slack takes the next faster threshold, one step at a time, while
+  # its setup gains, the paths that it launches keep their setup (or 0),
+  # and hold into and out of it stays at eco_trim_flop_hold or above (or
+  # where it was). The repair leaves registers as they are (SDF* is in the
+  # don't-use list), so a capture path whose gates are all at the fastest
+  # threshold keeps its slack otherwise.
+  if {[info exists ::eco_trim_flop_margin] && $eco_to eq "7_eco"} {
+    set registers {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::eco_trim_flop_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      lappend registers [get_property $path endpoint]
+    }
+    set faster_flops 0
+    foreach endpoint $registers {
+      if {[catch {get_cells -of_objects $endpoint} cell] || [llength $cell] != 1
+          || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        continue
+      }
+      while {1} {
+        set current [get_property $cell ref_name]
+        set faster [threshold_variant $current 1]
+        if {$faster eq ""} {
+          break
+        }
+        set before [register_slacks $cell $endpoint]
+        swap_threshold $cell $faster
+        set after [register_slacks $cell $endpoint]
+        lassign $before setup launch hold
+        lassign $after setup_new launch_new hold_new
+        if {$setup_new <= $setup || $launch_new < min($launch, 0.0)
+            || $hold_new < min($hold, $::eco_trim_flop_hold)} {
+          swap_threshold $cell $current
+          break
+        }
+        incr faster_flops
+        puts [format "eco: register %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+                [get_full_name $cell] $faster $setup $setup_new $hold $hold_new]
+      }
+    }
+    puts "eco: $faster_flops register threshold steps for setup"
   }
 
   # Hold, by slower cells on the worst fast path where setup allows. Every

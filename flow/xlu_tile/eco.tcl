@@ -46,6 +46,13 @@ set eco_skew_port_limit  40
 set eco_skew_stage       {ss 30 ff 16}
 set eco_skew_static_ports {scan_en test_mode}
 
+# The last round's trims make a register faster where it still captures
+# with less than 5 ps of setup, while hold into and out of it keeps 6 ps,
+# the most by which flat timing has read hold inside the tile worse than
+# the tile alone.
+set eco_trim_flop_margin 5
+set eco_trim_flop_hold   6
+
 # Repair reads the extracted parasitics. On the global route's instead,
 # repair_design stopped on a net whose route reached one of its two pins
 # (RSZ-0074, T19).

@@ -495,6 +495,7 @@ proc global_route {args} {
     set eco_port_done 1
     tile_output_buffers
     port_pin_buffers
+    slew_driver_sizing
     port_skew_stages 1
     # the port budgets' reference follows the mean arrival
     read_constraints
