@@ -24,14 +24,16 @@ interface specification, and the structure in the Tamarack-XLU design
 specification. These notes give what the chip must provide and what it
 receives.
 
-The lane tile is signed off in run T23, and tile figures are that run's.
-The top is not signed off. Its layout of record of the current RTL is run
-P27, whose abstract and timing models are the committed hand-off views of
-the top and whose open items are listed in section 13 (Tamarack-XLU run
-records, sections 3.60 and 3.61). The figures of later sections name the
-run that measured them. The pin placement, supply grid and scan chains of
-P27 are those of P13 and P15, whose figures are quoted. The clock figures
-of section 2 come from T23 with P27. Release 1.0 (tag ``v1.0``, commit
+The lane tile is signed off in run T25, and tile figures are that run's
+unless a figure names another. The top is not signed off. Its layout of
+record of the current RTL is run P29, whose abstract and timing models are
+the committed hand-off views of the top and whose open items are listed in
+section 13 (Tamarack-XLU run records, section 3.63). T25 and P29 are a
+clean build of the committed flow on the project's current machine. The
+figures of later sections name the run that measured them. The pin
+placement, supply grid and scan chains of P29 are those of P13 and P15,
+whose figures are quoted. The clock figures of section 2 come from T25
+with P29. Release 1.0 (tag ``v1.0``, commit
 ``a13e56d``, release run R1) was cut on the RTL before commit
 ``1642b66``, and its figures are given in the Tamarack-XLU release notes.
 
@@ -66,10 +68,10 @@ The port budgets count from the mean clock arrival at the unit's registers
 unit should therefore be clocked at that mean arrival. A neighbour clocked
 earlier gains the difference on the unit's inputs and loses it on its
 outputs, and the reverse holds for a neighbour clocked later. The insertion
-report of T23 with P27 (section 2.2) gives a mean arrival over the unit of
-494.3 ps at SS, 386.0 ps at TT and 323.7 ps at FF after the edge at the
+report of T25 with P29 (section 2.2) gives a mean arrival over the unit of
+495.6 ps at SS, 387.5 ps at TT and 325.3 ps at FF after the edge at the
 pin. The top's own registers, to which the top's hand-off constraints
-refer, average 500.0 ps at SS. The ``clk`` pin loads its driver with
+refer, average 499.1 ps at SS. The ``clk`` pin loads its driver with
 0.8 fF, which gives a 12.2 ps rising edge at SS.
 
 2.2 Insertion and skew
@@ -87,28 +89,29 @@ The flat insertion and skew report is written by
 ``scripts/clock_insertion.py`` from the netlists and SPEF of both levels at
 each corner. It gives the load and slew at the clock pins, the latency of
 the top and of each tile copy, the mean arrival to which the port budgets
-refer, and a verdict against both limits. Its run on the tile (T23) with
-P27 is committed as ``runs/clock_insertion.txt``.
+refer, and a verdict against both limits. Its run on the tile (T25) with
+P29 is committed as ``runs/clock_insertion.txt``.
 
-The flat insertion of the routed pair, the tile with P27, is given in
+The flat insertion of the routed pair, T25 with P29, is given in
 Table 2.2, from the flat timing across the hierarchy on the sign-off
 netlists and SPEF of both runs (``runs/flat_timing.txt``). Both limits are
 met at both corners.
 
-.. table:: Table 2.2 Flat insertion, T23 with P27
+.. table:: Table 2.2 Flat insertion, T25 with P29
 
    ======  =========  ==================  ========  ===============================
    Corner  Registers  Insertion           Skew      Limit
    ======  =========  ==================  ========  ===============================
-   SS      69,261     491.2 to 582.6 ps   91.4 ps   590 ps insertion, 100 ps skew
-   FF      69,261     310.4 to 391.0 ps   80.6 ps   the same
+   SS      69,261     489.8 to 578.5 ps   88.7 ps   590 ps insertion, 100 ps skew
+   FF      69,261     313.7 to 386.4 ps   72.7 ps   the same
    ======  =========  ==================  ========  ===============================
 
-In T23's sign-off the tile's tree gives 204.7 ps of latency and 48.4 ps of
-skew at SS, and after its tree stage the trunk of P25, whose tree P27
-keeps, reached the tile clock pins at 291.2 to 291.7 ps at SS on the
-trunk's wire estimate. The mean arrival to which the port budgets count is
-494.3 ps at SS. The 56 ``pclk`` registers lie at 70.7 to 74.5 ps at SS.
+In T25's sign-off the tile's tree gives 205.5 ps of latency and 44.0 ps of
+skew at SS. After its tree stage the trunk of P25, built by the same tree
+flow as P28, whose tree P29 keeps, reached the tile clock pins at 291.2 to
+291.7 ps at SS on the trunk's wire estimate. The mean arrival to which the
+port budgets count is 495.6 ps at SS. The 56 ``pclk`` registers lie at
+70.7 to 74.4 ps at SS.
 
 3 Resets
 ========
@@ -407,15 +410,15 @@ pins is not part of it.
    =======  ======  =================  =============================================================
    Level    Share   At 0.70 V          Measured
    =======  ======  =================  =============================================================
-   tile     0.75%   5.25 mV            0.51%, 3.5 mV (T23 sign-off)
+   tile     0.75%   5.25 mV            0.50%, 3.5 mV (T25 sign-off)
    top      2.25%   15.75 mV           1.88% on VDD (13.1 mV at tile 9), 2.00% on VSS (P15 sign-off)
    =======  ======  =================  =============================================================
 
 Both shares are met. P13's grid, without the middle pair, read 3.40% on
 VDD, because the analysis draws each tile's current at its middle, 4.8 um
 along the tiles' 0.12 um M5 straps from the nearest M8 stacks. The power at
-TT with the same activity is 11.30 mW a tile (T23) and 218.9 mW for the
-unit with its tiles (P15).
+TT with the same activity is 11.19 mW a tile (T25) and 219.1 mW for the
+unit with its tiles (P29).
 
 11 Scan and test
 ================
@@ -525,21 +528,21 @@ The abstracts and timing models are copied into ``views/`` and committed
 there as built, each with its generator on its first line. The sizes and
 SHA-256 sums of the other views are recorded with the release, not in these
 notes. The tile's abstract and its timing models at SS, TT and FF are
-committed from the signed-off tile (run T23, ``make handoff-tile``), and the
+committed from the signed-off tile (run T25, ``make handoff-tile``), and the
 sign-off's ``rebuilt`` check compares them with the ones built (4 of 4 items
 passed). The abstract check passes on them: 1,446 signal pins on M4 and
 1,252 on M5, VDD and VSS on M5, blockages on M1 to M5. The top's abstract,
 with the M8 supply pins added, and its timing models are committed from
-P27's final database (``make handoff-top``), which is not signed off, and
-the ``rebuilt`` check of P27's sign-off passes on them (4 of 4).
+P29's final database (``make handoff-top``), which is not signed off, and
+the ``rebuilt`` check of P29's sign-off passes on them (4 of 4).
 
 13 Open items
 =============
 
 The items still open are the rows of the sign-off pending list
 (``signoff/pending``), each named by its row, and are given in Table 13.1
-for P27, the top's layout of record. The tile has no open row of the
-sign-off, because T23 is signed off, and its one missed budget is listed
+for P29, the top's layout of record. The tile has no open row of the
+sign-off, because T25 is signed off, and its one missed budget is listed
 last.
 
 .. list-table:: Table 13.1 Open items
@@ -549,17 +552,19 @@ last.
    * - Pending row
      - Open
    * - ``xlu_top:slack``
-     - Setup -76.6 ps at SS in function (93 of 27,033 endpoints, TNS
-       -2.87 ns), the beat tag ``opnd_tag`` into the columns' outcome
-       flops and the queue's decode and position tag registers. Hold
-       passes at every corner.
+     - Setup -56.2 ps at SS in function (82 of 27,033 endpoints, TNS
+       -1.98 ns), the beat tag ``opnd_tag`` into the queue's decode
+       register and the columns' outcome flops. Hold -0.2 ps at FF on one
+       endpoint, a reduction return register into the scan input of a
+       queue slot, in function and shift.
    * - ``xlu_top:faults``
      - The flat timing check fails on the good pair, so its fault cannot
        be shown to be the only cause of a failure.
    * - ``flat_timing``
-     - Function at SS: setup -70.5 ps (the project's flat timing of P27's
-       pair); hold and shift pass.
+     - Function at SS: setup -63.1 ps; at FF hold -0.2 ps on the same top
+       endpoint, in function and shift (the project's flat timing of P29's
+       pair with T25). Shift at SS passes.
    * - ``tile_clock_spread``
-     - The spread of the tile's own tree is 48.4 ps at SS against its
+     - The spread of the tile's own tree is 44.0 ps at SS against its
        40 ps share of the 100 ps skew limit (Tamarack-XLU design
        specification, Table 10.9).
