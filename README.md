@@ -58,7 +58,8 @@ its reason (specification section 13).
   P29's figures. The electrical check passes (worst signal slew 307.2 ps
   at SS against 320 ps): the ECO now sizes up drivers of nets within 15%
   of the limit before its route. A second sign-off of P29 with the
-  rewritten figures and rows is recorded below under What is open.
+  rewritten figures and rows gives SIGNOFF OPEN: 30 checks pass, and only
+  `slack` and `faults` are open, under their pending rows.
 - Release 1.0 is tag `v1.0` (commit `a13e56d`), cut by the release run R1
   (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) on the RTL
   before `1642b66`, with the top's items open (doc/release.rst).
@@ -151,7 +152,8 @@ register stages) and the delay-oriented mapping at SS.
 - The whole `make signoff` was not run as one command on the final
   commit: its steps were run one by one on the build of T25 and P29
   (runs/index.rst 3.63), and the top's sign-off once more after the
-  figures of record and the pending rows were rewritten (verdict below).
+  figures of record and the pending rows were rewritten (SIGNOFF OPEN,
+  30 passing, open: slack and faults).
 - The ECO's slew pass reports tile input pins over 304 ps that sign-off
   does not judge (the scan enables of tiles 1 and 2, 339.6 ps in the
   flow's extraction of P29); a buffer beside such a pin is not yet
